@@ -1,0 +1,844 @@
+===========================
+laiwu-gemv specification
+===========================
+
+laiwu-gemv multiplies a matrix of vector-quantized weights by an INT8
+activation vector. The matrix is cut into chunks of 64 columns. In each chunk a
+weight row is 16 indices, and each index picks one of 256 four-element INT8
+centroids from a codebook. Instead of multiplying weights, we first build a
+table of all subvector-centroid dot products for the chunk (4,096 entries),
+and a row then costs 16 table lookups and a sum. A sparse list of outliers
+corrects the weights that the codebook fits badly, and the row sums accumulate
+across chunks in saturating INT32.
+
+The chip carries 1,024 of these engines, 128 per HBM3E stack, so the block is
+small, flat and replicated. It is hardened in ASAP7 at 1.2 GHz (833 ps) as one
+level, ``laiwu_gemv``, sized for about 50,000 placed cells, with ten SRAM
+macros.
+
+This specification describes the trial netlist. RTL freeze has not been
+declared. The core outline and the lane count are fixed at RTL freeze, so the
+figures given for them here are the planned ones. Ports, stream formats and
+registers are specified in the interface document.
+
+Function
+========
+
+The engine computes the following, bit-exact. The reference model follows
+exactly this order of operations.
+
+For a chunk, ``a[0..63]`` is its activation vector (INT8) and ``C[c][e]`` is
+element ``e`` of centroid ``c`` of the job's codebook slot (INT8). Row ``r`` of
+the chunk brings 16 indices ``idx[k]`` (``k`` = 0 to 15) and a list of outlier
+triples (value INT16, column, row).
+
+1. Table entries. For ``j`` = 0 to 15 and ``c`` = 0 to 255::
+
+      T[j][c] = sat16(a[4j]*C[c][0] + a[4j+1]*C[c][1] + a[4j+2]*C[c][2] + a[4j+3]*C[c][3])
+
+   The sum is formed exactly and then saturated to [-32768, 32767].
+
+2. Row chunk sum. The sum of the 16 entries ``T[k][idx[k]]`` and of
+   ``value * a[col]`` for each of the row's kept triples, formed in 32-bit
+   two's complement. A triple is kept when it is non-empty, in order and in
+   range (interface document, Outlier stream). The sum is exact for up to 64
+   triples a row and wraps beyond that.
+
+3. Accumulation. Chunk 0 of a job writes its row sum ``S`` into the
+   accumulator. Every later chunk writes ``sat32(acc + S)``, where the addition
+   is exact and the result is saturated to [-2^31, 2^31-1].
+
+4. Result. After chunk K-1 the accumulator holds the job's results, which
+   leave on the result stream in row order.
+
+Because the row sum is a plain 32-bit sum, the order of its terms does not
+matter. The only places where a value is clipped are the INT16 saturation of
+each table entry and the INT32 saturation at each accumulation. Note that
+activation -128 is used as given, because the saturating table arithmetic
+covers it. For example, ``a[0..3]`` = (-128, -128, -128, -128) against a
+centroid of four -128 values gives 65,536, which is stored as 32,767, and
+(127, 127, 127, 127) against four -128 values gives -65,024, stored as
+-32,768. The largest outlier product, -32,768 times -128, is 4,194,304, so 64
+of them and 16 full-scale entries stay below 2^31.
+
+Table mapping
+-------------
+
+The table lives in eight banks. Entry ``(j, c)`` is stored in bank ``c[2:0]``,
+word ``{j[3:1], c[7:3]}`` (8 bits), half ``j[0]``, with even ``j`` in bits
+15:0 and odd ``j`` in bits 31:16. A lane therefore chooses its bank from the
+three low bits of the index, and two neighbouring subvectors share one word.
+
+The builder reads codebook word ``{slot, g}`` (``g = c[7:3]``), which holds
+centroids ``8g`` to ``8g+7``, centroid ``8g+m`` in bits ``[32m+31:32m]``. From
+it, the eight dot-product units compute entries ``(2p, 8g+b)`` in one cycle and
+``(2p+1, 8g+b)`` in the next, for ``b`` = 0 to 7, and word ``{p, g}`` is then
+written to every bank ``b`` at once. The 256 words take 512 cycles. The macros
+have no write mask, which is why a whole word is assembled first. The codebook
+port is busy only every other cycle, so codebook loads for the next layer can
+be written in the free cycles.
+
+Operation
+=========
+
+Software writes the job registers (rows R from 1 to 1024, chunks K from 1 to
+65,535, codebook slot) and sets START. The register side checks the request,
+and the core latches R, K and the slot when it takes START. The job then runs
+chunk by chunk.
+
+Activations
+   Eight activation beats make one vector. Vector ``n`` of a job belongs to
+   chunk ``n`` and is written into buffer ``n mod 2``. A buffer is freed only
+   when the last row of its chunk has left the outlier unit. Until then
+   activation beats wait in the port register, and codebook beats behind them
+   wait too, because the stream is in order.
+
+Rebuild
+   The rebuild of chunk ``c`` starts when ``c < K``, the vector of chunk ``c``
+   is complete, and either ``c`` is 0 or the 16R-th grant of chunk ``c-1`` has
+   been counted (that grant's bank read has happened). When it starts, the
+   sequencer drops ``table_valid``. When the builder's last word has been
+   issued, ``table_valid`` rises again, ``table_parity`` becomes ``c[0]`` and
+   ``tables_done`` becomes ``c+1``. A write reaches its macro at most two
+   cycles after the builder issues it, and a lookup reads the bank three
+   cycles after its request, so the last word is in place before the new
+   table is read.
+
+Lookup
+   Rows arrive on the index stream in order, row 0 to R-1 of chunk 0, then
+   chunk 1, and so on. Row ``r`` goes to lane ``r mod LANES``. A lane fetches
+   its row's 16 entries through the crossbar and adds them. Rows leave the
+   lanes in row order through the completion unit, the outlier unit adds the
+   row's triple products, and the accumulator adds the row sum into its INT32
+   total.
+
+Drain
+   After chunk K-1 the accumulator is read out on the result stream, four sums
+   a beat in row order (``ceil(R/4)`` beats). The job ends with the transfer
+   of the last result beat, and the engine is idle again.
+
+Three rules keep the chunks apart while rows of the next chunk fill free lane
+slots early.
+
+* Parity rule. Each row slot carries its chunk's parity, and a slot may
+  request only while ``table_valid`` is high and its parity equals
+  ``table_parity``. This stops a row of chunk ``c+1`` from reading chunk
+  ``c``'s table.
+
+* Dispatch rule. ``u_dispatch`` accepts a row of chunk ``c`` only while a job
+  runs, ``c < K``, ``c <= tables_done`` and the target lane has a free slot.
+  Rows therefore never run two chunks ahead of the table. One parity bit cannot
+  tell chunk ``c`` from chunk ``c+2``, and when R is no larger than the lane
+  count, a lane that has finished its row of chunk ``c`` would otherwise take
+  its row of chunk ``c+2`` while table ``c`` is still in the banks. A later
+  review of the plan added this rule (the design review, R2-1).
+
+* Rebuild rule. The rebuild waits for the bank read of the chunk's last grant,
+  so no lookup can see a half-written table.
+
+Chunk 0 writes its sums without reading, so a job does not see the previous
+job's totals.
+
+Chunk cycles
+------------
+
+The throughput figure of the requirements counts chunk cycles as follows.
+Chunk ``c``'s count runs from the cycle after chunk ``c-1`` completed (for
+chunk 0, the cycle in which the core takes START) to the cycle in which chunk
+``c``'s last row sum is written into the accumulator, both included. The
+CHUNK_CYCLES register holds the largest count of the job.
+
+Units
+=====
+
+Every module is named ``laiwu_<unit>`` and lives in ``rtl/laiwu_<unit>.v``.
+Core modules take ``clk`` and an active-high synchronous ``reset``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 16 66
+
+   * - Instance
+     - Module
+     - Work
+   * - ``u_regs``
+     - ``laiwu_regs``
+     - Register port and register file, both reset synchronizers in both
+       domains, START crossing to the core and status crossing back,
+       refusal rules, error bits.
+   * - ``u_seq``
+     - ``laiwu_seq``
+     - Job and chunk phases. Issues ``job_start`` with R, K and the slot,
+       keeps ``job_active``, starts rebuilds, holds ``table_valid``,
+       ``table_parity`` and ``tables_done``, counts grants to 16R per chunk,
+       measures chunk cycles and chunks done, and sends the status fields.
+   * - ``u_index_in``, ``u_act_in``, ``u_outlier_in``
+     - ``laiwu_skid``
+     - Two-entry registered skid buffers at the input streams. Their ready
+       output is a flop.
+   * - ``u_act_buf``
+     - ``laiwu_act_buf``
+     - TUSER decode of the activation and codebook stream, two 64-byte
+       activation vectors, ``vector_full`` to the sequencer, activation bytes
+       to the builder and the outlier unit.
+   * - ``u_codebook``
+     - ``laiwu_codebook``
+     - Codebook store (64 x 256 macro, two slots of 32 words). Assembles four
+       beats into a word and writes it in a cycle the builder leaves free.
+   * - ``u_builder``
+     - ``laiwu_builder``
+     - Eight pipelined dot-product units (32 INT8 multipliers) with INT16
+       saturation and pair assembly. Writes one word to all eight banks every
+       other cycle.
+   * - ``u_bank[0..7]``
+     - ``laiwu_bank``
+     - Table bank (256 x 32 macro), the register for the builder's write
+       beside the macro, the read/write select and the output register.
+   * - ``u_dispatch``
+     - ``laiwu_dispatch``
+     - Deals index rows to lanes in rotation under the dispatch rule, checks
+       index TLAST.
+   * - ``u_lane[0..LANES-1]``
+     - ``laiwu_lane``
+     - Two row slots with pending and in-flight masks, bank choice, request
+       register and two running sums (20 bits).
+   * - ``u_xbar``
+     - ``laiwu_xbar``
+     - Request gather beside the banks, per-bank round-robin arbiter, merge
+       compare and return select. Reports ``grant_count`` each cycle.
+   * - ``u_complete``
+     - ``laiwu_complete``
+     - Collects finished rows from the lanes in row order and sign-extends
+       the sums to 32 bits.
+   * - ``u_outlier``
+     - ``laiwu_outlier``
+     - Applies the order and range rules to the triples and adds the INT16 x
+       INT8 products into the row's sum. Frees an activation vector when the
+       last row of its chunk leaves.
+   * - ``u_accum``
+     - ``laiwu_accum``
+     - Accumulator (256 x 128 macro), read-modify-write of four sums a word,
+       result drain and the result port registers.
+
+Synchronizers, clock gates and SRAMs sit behind small wrappers:
+``laiwu_reset_sync`` (three-flop reset synchronizer), ``laiwu_sync`` (flop
+chain for toggles and levels), ``laiwu_clock_gate`` (ICG cell with ``scan_en``
+as test enable) and the three SRAM wrappers. Each lane, the builder, the
+outlier unit and the wide enabled registers are clock-gated, and each gate's
+enable includes its domain's ``reset``, so a reset reaches flops behind a
+closed gate.
+
+The crossbar instance keeps its ``u_xbar`` prefix after flattening. Its
+arbitration and merge logic is inside ``laiwu_xbar``, so the run scripts find
+its cells, paths and region by name.
+
+Lookup pipeline
+===============
+
+A lane presents one request a cycle, ``{bank, word, half, slot}``, for a
+pending index of its older row, or else of its younger row, subject to the
+parity rule. To spread the load, lane ``l`` in cycle ``t`` starts its search
+at bank ``(t + l) mod 8`` and takes the first bank in rotation for which that
+row has a pending index. Which pending index of that bank it takes is free,
+because the result does not depend on it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 20 72
+
+   * - Stage
+     - Where
+     - Work
+   * - L0
+     - lane
+     - Choose an index and register the request.
+   * - R1
+     - lane to ``u_xbar``
+     - Request wires, registered beside the banks. Routes run up to about
+       200 um, so this stage does nothing else.
+   * - X2
+     - ``u_xbar`` over the banks
+     - Round-robin arbitration per bank among the requesting lanes. The
+       winner's word goes through the read/write select to the SRAM address
+       pins.
+   * - M3
+     - bank
+     - SRAM read (218 ps typical, 240 ps with the 10% derate, both
+       estimates). Merge compare:
+       each lane whose request this cycle is for the winner's bank and word
+       is served by the one read, whatever half it wants. Output register.
+   * - X4
+     - ``u_xbar`` to the lane
+     - Each lane selects its bank and half and adds the entry into the slot's
+       running sum.
+
+Grant or loss is back at the lane three cycles after the request register is
+loaded, and a lost index returns to pending. Counting from the clock edge that
+loads the request register at the end of L0, the entry is in the running sum
+four edges later, at the end of X4. The requirement allows five, and the spare
+cycle is held for timing closure.
+
+``u_xbar`` reports ``grant_count`` in the cycle of the bank reads. It counts
+lane lookups, so a read that serves three merged lanes counts three. The
+sequencer sums it to 16R per chunk, which gates the next rebuild.
+
+The bank address and control pins take both the lookup address and the
+builder's write. The builder's ``table_we``, ``table_addr`` and ``table_wdata``
+are registered beside each macro ahead of the select, and the write reaches the
+macro at most two cycles after ``table_we``. Hold buffers for the write inputs
+go on that register's path, so none lands on X2. Lookups do not run during a
+rebuild, because ``table_valid`` is low, so the select does not have to choose
+between a read and a write.
+
+The lane, request, grant, replay and merge rules form a memory access protocol
+with replay. They are model-checked in Murphi (``make model``) with one model
+of the messages and one of the lane pipeline, cycle by cycle, at two lanes, two
+banks and across chunk boundaries, so that the parity stall and the dispatch
+rule are in them.
+
+Memories
+========
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 18 6 12 18 20 12
+
+   * - Role
+     - Macro (um)
+     - Count
+     - Words x bits
+     - Wrapper
+     - Contents
+     - IR power
+   * - table bank
+     - fakeram7_256x32 (8.36 x 42.0)
+     - 8
+     - 256 x 32
+     - ``laiwu_sram_256x32``
+     - 512 entries a bank, two a word
+     - 3 mW each
+   * - codebook store
+     - fakeram7_64x256 (33.25 x 46.8)
+     - 1
+     - 64 x 256
+     - ``laiwu_sram_64x256``
+     - two slots of 32 words of 8 centroids
+     - 8 mW
+   * - accumulator
+     - fakeram_256x128 (16.72 x 84.0)
+     - 1
+     - 256 x 128
+     - ``laiwu_sram_256x128``
+     - 1,024 INT32 sums, four a word
+     - 6 mW
+
+All three macros are single-port. Codebook word ``{slot, g}`` holds centroids
+``8g`` to ``8g+7``. Accumulator row ``r`` is in word ``r[9:2]``, bits
+``[32*r[1:0]+31 : 32*r[1:0]]``. The accumulator does one read-modify-write for
+each word of four rows, two cycles a word, so it keeps up with one row a
+cycle.
+
+Each wrapper has the ports ``clk``, ``ce``, ``we``, ``addr``, ``wdata`` and
+``rdata``. A read (``ce`` = 1, ``we`` = 0) gives ``rdata`` in the next cycle
+only. After a cycle with ``ce`` = 0, ``rdata`` is unknown, and a write cycle
+returns the old word, so a user registers ``rdata`` if it needs it later.
+Simulation models of the macros are in ``rtl/models/`` and are not read by
+synthesis. The kit ships none for the 64 x 256 macro.
+
+The macros' Liberty is typical only. Their timing carries a 10% derate, and
+the figures below that rest on it are marked as estimates. Their pins are on
+the left edge in M4, so they are placed in R0 or MY only.
+
+Clocks, resets and modes
+========================
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 22 22 42
+
+   * - Clock
+     - Functional period
+     - Shift period
+     - Domain
+   * - ``clk``
+     - 833 ps (1.2 GHz)
+     - 10 ns
+     - everything except the register port
+   * - ``reg_clk``
+     - 5 ns (200 MHz)
+     - 10 ns
+     - register port and register file
+
+The core clock is a quarter of the 4.8 GHz HBM3E data clock, so the weight
+streams arrive without a crossing. The two clocks are asynchronous to each
+other. Configuration crosses into the core as data qualified by a START toggle,
+and status comes back through a request and acknowledge handshake.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 16 16 56
+
+   * - Mode
+     - ``scan_en``
+     - ``scan_mode``
+     - Clocks
+   * - ``func``
+     - 0
+     - 0
+     - 833 ps and 5 ns
+   * - ``shift``
+     - 1
+     - 1
+     - both at 10 ns (100 MHz)
+
+Timing is signed off at SS (0.63 V, 100 C) with 5% OCV, and hold also at FF.
+Uncertainty is 25 ps for setup and 8 ps for hold in both modes.
+
+Reset synchronizers
+-------------------
+
+``rst_n`` and ``reg_rst_n`` are asserted low and asynchronous at the pins.
+Each goes through a ``laiwu_reset_sync`` in its own domain and another in the
+other domain, four synchronizers in all. Inside the domains the resets are
+used synchronously, because no ASAP7 scan flop has an asynchronous reset.
+
+A synchronizer is three plain flops, ``stage1``, ``stage2`` and ``stage3``.
+Its outputs are ``reset_early`` (from ``stage2``) and ``reset`` (from
+``stage3``), both active high. Ready and acknowledge flops clear from
+``reset_early``, and all other logic clears from ``reset``. Nothing but
+``stage2`` loads ``stage1``. A later review of the plan settled this rule
+(the design review, R2-2). If ready flops cleared from the first stage, a first
+stage that went metastable as the pin rose could resolve one way at a ready
+flop and the other way at the second stage, and the ready flop would be
+released a cycle before the logic behind it.
+
+The table gives the edge of the synchronizing clock at which each step happens
+after the pin changes. The range is one edge wide because the first stage may
+sample the pin inside its setup and hold window and keep the old level for one
+more cycle.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 60 20 20
+
+   * - Step
+     - Pin falls
+     - Pin rises
+   * - ``stage1`` takes the pin level
+     - edge 1 or 2
+     - edge 1 or 2
+   * - ``reset_early`` changes
+     - edge 2 or 3
+     - edge 2 or 3
+   * - ready and acknowledge flops cleared, or free to rise
+     - edge 3 or 4
+     - edge 3 or 4
+   * - ``reset`` changes
+     - edge 3 or 4
+     - edge 3 or 4
+   * - logic loads its reset values, or runs its first cycle
+     - edge 4 or 5
+     - edge 4 or 5
+
+A ready flop therefore drops one edge before the logic behind it is reset, and
+a ready that rises at edge 3 (or 4) after release can complete a transfer only
+at edge 4 (or 5), when the logic runs. No port accepts a transfer while the
+logic behind it is in reset.
+
+Crossing
+--------
+
+START crosses as a toggle, ``start_toggle``, through a two-stage ``laiwu_sync``
+into the core. ROWS, CHUNKS and SLOT travel beside it as qualified data. They
+are held stable while BUSY is set, so the core can sample them in the cycle it
+sees the toggle change. A register reset clears them only at its fourth or
+fifth reg_clk edge, long after the core has stopped taking START at its second
+or third clk edge, so the core never samples them while they change.
+
+Status returns as a toggle handshake. The core toggles its request when it has
+a message, and the register side captures the message and toggles its
+acknowledge. A message carries ``busy``, ``done``, ``start_seen`` (the last
+START toggle value the core took), the error events since the previous
+message, ``chunk_cycles`` and ``chunks_done``. The core sends a new message
+when a field changes and the previous one has been acknowledged. It updates
+``start_seen`` in the same message as ``busy`` and ``done``, so no message
+shows a START taken while the job still reads idle. BUSY reads 1 while
+``start_toggle`` differs from ``start_seen``, so STATUS shows a START as
+busy from the access that wrote it.
+
+Every edge detector compares its synchronized input with a last-seen register.
+While either domain is in reset, and for a window after, each detector copies
+its synchronized input into its last-seen register and reports nothing. A reset
+of one side changes that side's toggles, and the masking stops the other side
+from taking the change as an event. Masking in each domain starts with the
+``reset_early`` of its synchronizer of the other reset. That is soon enough,
+because the side being reset changes its toggle only at its fourth or fifth
+edge after the pin falls. The detecting domain's reset synchronizer therefore
+takes the pin no later than its toggle synchronizer takes the changed toggle,
+and its second stage is set by the time the change is compared. A handshake in
+flight when either side is reset is abandoned.
+
+After either reset ends, the core sends its current status once, even if no
+field has changed. The register side shows STALE, and BUSY reads 1, from the
+moment it sees either reset until that message arrives. START is refused while
+BUSY is set. A later review of the plan settled this rule (the design review,
+R2-3). Without it a reset of one side alone leaves the two sides disagreeing
+about whether a job runs. After ``reg_rst_n`` alone the register side would
+read idle while the core runs, and after ``rst_n`` alone it would read busy
+for ever.
+
+Reset length
+------------
+
+``rst_n`` and ``reg_rst_n`` must each be held low for at least 20 ns, which is
+four reg_clk periods, with both clocks running. We derive it below with
+Tr = 5 ns for reg_clk and Tc = 0.833 ns for clk, and with the edge counts of
+the table above. A domain's view of the other domain's reset is the OR of
+``reset_early`` and ``reset`` from its synchronizer of that reset. It starts
+at the second or third edge after the pin falls and ends at the third or
+fourth edge after the pin rises. Nc is the core's window in clk cycles and Nr
+the register side's window in reg_clk cycles.
+
+1. Capture. A pulse reaches all four synchronizers once it holds an edge of
+   the slower clock clear of the first flop's setup and hold window, so a
+   little over 5 ns would do.
+
+2. Overlap. At four reg_clk periods, both synchronizers of the reset have
+   asserted ``reset`` before the pin rises. The register side takes up to its
+   fourth edge (20 ns) and the core up to 3.3 ns. Both domains are then in
+   reset together, and the side being reset changes its toggles, at its
+   fourth or fifth edge after the fall, no later than one period of its clock
+   after the pin rises. With a shorter pulse that change could come later,
+   after the other side had stopped masking.
+
+3. Core window. The register side clears ``start_toggle`` at most Tr after
+   ``reg_rst_n`` rises, and the core acts on the change up to four clk edges
+   later (two synchronizer stages, one edge of metastability and the compare).
+   The core's view of the reset can end at its third edge after the rise, so
+   the window needs (2 + Nc) Tc >= Tr + 4 Tc, that is Nc >= 8.
+
+4. Register-side window. The core clears its message toggle at its fourth or
+   fifth edge after ``rst_n`` falls, by 4.2 ns, and the register side acts on
+   it within four reg_clk edges, by 24.2 ns. The register side's view of
+   ``rst_n`` lasts at least until its third edge after the rise, more than
+   30 ns after the fall, so in functional mode the view alone covers the
+   change and Nr may be 0.
+
+5. First status. The core sends its first message once its own reset and its
+   view of ``reg_rst_n`` have ended and its window has run out, at clk edge
+   4 + Nc or 5 + Nc after the later pin rises. The register side masks until
+   its own reset and its view of ``rst_n`` have ended and Nr more cycles have
+   passed, through its edge 4 + Nr after the rise at the latest. A message is
+   acted on no sooner than two reg_clk periods after it is sent, so
+   (3 + Nc) Tc + 2 Tr > (4 + Nr) Tr, which with Nr = 2 gives Nc >= 22.
+
+6. STALE. The first message is taken at most (5 + Nc) Tc + 4 Tr after the
+   later pin rises, and STALE clears then.
+
+In shift mode both clocks run at 10 ns, so four reg_clk periods are 40 ns, and
+that is the minimum length there. Counting edges of the two 10 ns clocks, the
+core's cleared toggle can be acted on as late as the register side's ninth
+edge after the fall. A 40 ns pulse keeps the view until the seventh edge at
+the earliest, and two window cycles mask through the ninth, which is why Nr is
+2.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - Window
+     - Functional
+     - Shift
+     - ``laiwu_regs``
+   * - core window Nc (clk cycles)
+     - at least 22
+     - at least 3
+     - 40
+   * - register-side window Nr (reg_clk cycles)
+     - at least 0
+     - at least 2
+     - 2
+   * - first status after the later pin rises
+     - at most 58 ns
+     - at most 490 ns
+     -
+
+A reset also clears the ready and acknowledge flops at the ports, so the first
+transfer after it can complete at the fourth or fifth edge of the port's clock
+after the pin rises. The interface document, Resets, gives what each port does
+during and after each reset.
+
+Reset of one domain alone
+-------------------------
+
+``rst_n`` alone clears the core state and aborts a running job, and the
+stream readies go low. The register side shows CORE_RESET while it sees the
+reset, then STALE and BUSY until the core's first status. If the register
+side saw BUSY and not STALE when it saw the reset, it sets JOB_ABORTED. The
+codebook and accumulator SRAM contents are kept. A codebook load in progress is
+lost, and the next job's chunk 0 overwrites the old sums.
+
+``reg_rst_n`` alone sets the registers to their reset values and clears ERROR.
+A running job continues. The register side shows STALE and BUSY until the core
+re-sends its status, and START is refused until then.
+
+Floorplan and clocking
+======================
+
+The outline is set at RTL freeze from the starting utilization of 46% and
+never grows after that. The planned outline is a strip of about 355 x 84 um
+(4.2:1). The height is set by the accumulator macro, which stands at the east
+end from the south core edge to the north one, so no short rows remain beside
+it. The width follows from the first synthesized area. The HBM controller's
+data path is on the north long edge and the vector normalization unit on the
+south.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 82
+
+   * - x (um, approx.)
+     - Region
+   * - 0 to 25
+     - register interface, synchronizers, scan ports on the west edge
+   * - 25 to 110
+     - ``act_`` skid buffers under their pins, codebook store against the
+       south edge, activation buffer, table builder
+   * - 110 to 160
+     - west lane group
+   * - 160 to 265
+     - eight banks in one row against the south edge, in four mirrored pairs
+       whose pins face a shared 8 um channel, and ``u_xbar`` above them
+   * - 265 to 315
+     - east lane group, ``u_dispatch`` under the ``index_`` pins
+   * - 315 to 355
+     - completion, outlier unit and accumulator control under the
+       ``outlier_`` pins, ``result_`` pins on the south edge, accumulator
+       macro
+
+The banks sit in the middle because each lane talks to all eight banks. This keeps
+the worst lane-to-bank route near 200 um, where banks spread along the strip
+would make it 350 um. Every port register sits under its pin. The builder's
+writes to the banks are not latency-bound and get a pipeline register next to
+the banks. Each SRAM input needs about 50 ps of hold (estimate, typical-only
+Liberty), so room for about five buffers an input is kept beside the macro pin
+edges.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 40 14 32
+
+   * - Edge
+     - Interfaces
+     - Pins
+     - Layers
+   * - north
+     - ``index_``, ``act_``, ``outlier_``, and ``clk`` and ``rst_n`` in the
+       centre
+     - 269
+     - M5, M7
+   * - south
+     - ``result_``
+     - 131
+     - M5, M7
+   * - west
+     - ``reg_``, ``scan_``
+     - 103
+     - M4, M6
+
+Signals are routed on M1 to M7. Standard-cell rails are on M1 and M2, and the
+power grid straps are on M8 (horizontal) and M9 (vertical), with via stacks
+down to the rails and a macro grid onto each SRAM's M4 supply pins. For IR
+analysis each rail is fed where the chip's bumps land on M9, every 50 um, and
+the macros draw the powers in the Memories table, 38 mW in all. The static drop
+must stay within 3% per rail.
+
+``clk`` enters at the middle of the north edge and runs along the strip on a
+spine with a local tree for each region. The SRAM clock pins join the register
+tree after clock tree synthesis, beside their interface registers, and the
+banks' clock pins may take late useful skew out of M3. We aim at 30 ps of skew
+at the port registers and about 250 ps of insertion delay, held to about 200 ps
+at the port registers.
+
+Every flop is a scan flop. The eight chains (``scan_in[7:0]``,
+``scan_out[7:0]``) are split by clock domain, seven on ``clk`` and one on
+``reg_clk``, stitched by placement after global placement and balanced in
+length within a domain. No chain ends on a synchronizer's first stage. In the
+RTL ``scan_in`` is unread and ``scan_out`` is tied to 0, and the flow adds the
+chains. Clock gates are ICG cells behind ``laiwu_clock_gate``, whose test
+enable is ``scan_en``.
+
+LVT is the base flavour for flops and clock buffers. SLVT is added only by
+repair, to at most 28% of cells.
+
+Sizes and margins
+=================
+
+Port budgets
+------------
+
+Each input goes into a flop through at most a little logic, and each output
+comes from a flop, so no path runs from an input port to an output port. Inputs
+are driven by BUFx2_ASAP7_75t_L and outputs carry 5 fF. A stream's budget holds
+for its ready signal too. Sign-off counts the outside delay from the mean clock
+arrival at the port registers, so what is left inside the block is the period
+less the outside delay and the setup uncertainty. A register's offset from that
+mean, which we hold to 30 ps, comes off this figure.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 14 14 16 30
+
+   * - Interface
+     - Clock period
+     - Outside
+     - Inside
+     - Path inside
+   * - index stream
+     - 833 ps
+     - 330 ps
+     - 478 ps
+     - pin to flop, and ``index_tready`` flop to pin
+   * - activation and outlier streams
+     - 833 ps
+     - 415 ps
+     - 393 ps
+     - pin to flop, and ``act_tready`` and ``outlier_tready`` flop to pin
+   * - result stream
+     - 833 ps
+     - 375 ps
+     - 433 ps
+     - flop to pin, and ``result_tready`` pin to flop
+   * - register port
+     - 5 ns
+     - 2.75 ns
+     - 2.225 ns
+     - both ways
+   * - scan ports (shift)
+     - 10 ns
+     - 4 ns (40%)
+     - 5.975 ns
+     - both ways
+
+The tightest outputs are ``act_tready`` and ``outlier_tready``. Counted from
+the clock edge at the ``clk`` pin, each has 833 - 415 - 25 = 393 ps, less its
+flop's clock insertion delay with the 5% late derate, for clock-to-output and
+the route to the pin. At 250 ps of insertion that leaves 130 ps, which was
+about 4 ps short for a register 40 to 50 um from its pin (the design review,
+DR-10). With the ``act_`` pins over standard cells and their registers
+beneath, and the insertion at the port registers held to about 200 ps, it
+leaves 183 ps. Sign-off's mean-arrival reference removes the insertion from
+this sum, but we keep to the stricter count so that the budget also holds if
+the top level refers its delays to the ``clk`` pin.
+
+X2 and M3
+---------
+
+X2 starts from the R1 register beside the banks and ends at the SRAM address
+pin. It has 833 - 25 ps less the address setup of 55 ps (50 ps typical with
+the 10% derate, an estimate), which leaves 753 ps before OCV for clock-to-Q,
+the LANES-way round-robin choice, the word select and the read/write select. In
+the plan as first drawn, a 200 um route and about 110 ps of hold buffers from
+the builder's write sat in this stage, and the path came to about 873 ps
+(the design review, DR-6). R1 now carries the route, and the write's hold
+delay sits ahead of the select.
+
+M3 starts at the bank clock pin. The read takes 240 ps with the derate (an
+estimate), and the merge compare runs beside it from registered addresses, so
+M3 has about 500 ps to spare. That is why the bank clock pins may take late
+useful skew, which moves time from M3 into X2.
+
+Chunk bound
+-----------
+
+The requirement is at most 600 + 44,800/LANES cycles for a 1,024-row by
+64-column chunk with uniformly random indices and 1% outliers, rebuild
+included. A chunk spends about 512 cycles on the rebuild, the lookups, and
+about 50 cycles of pipeline and tail through completion, outliers and the
+accumulator. The eight banks give at most eight reads a cycle, so the 16,384
+lookups of a chunk need at least 2,048 cycles at any lane count, less what
+merging saves, which is little for random indices. A simple cycle model of the
+lookup policy (random indices, two slots, no outliers) gave about 2,400 lookup
+cycles at 16 lanes and 2,380 at 18.
+
+.. list-table::
+   :header-rows: 1
+   :stub-columns: 1
+   :widths: 30 10 10 10 10 10 10 10
+
+   * - LANES
+     - 12
+     - 13
+     - 14
+     - 15
+     - 16
+     - 17
+     - 18
+   * - bound (cycles)
+     - 4,333
+     - 4,046
+     - 3,800
+     - 3,586
+     - 3,400
+     - 3,235
+     - 3,088
+   * - estimate from the plan's cycle model
+     -
+     -
+     -
+     -
+     - 2,960
+     -
+     - 2,942
+   * - measured by the reference model
+     - to be added
+     - to be added
+     - to be added
+     - to be added
+     - to be added
+     - to be added
+     - to be added
+
+At 16 lanes the estimate leaves 440 cycles (13%), and at 18 lanes 146 cycles
+(under 5%). The figure that counts is the one the sustained testbench run
+(``+test=workload``) reads from CHUNK_CYCLES on the routed netlist.
+
+Cells and area
+--------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 60 40
+
+   * - Item
+     - Estimate at 16 lanes
+   * - synthesized cells
+     - about 50,000 (lanes 27,000, builder 11,000, crossbar 5,000, rest 7,000)
+   * - hold and clock cells
+     - about 4,300
+   * - placed cells
+     - about 54,300
+   * - flip-flops
+     - about 12,000
+   * - standard-cell area after scan
+     - about 8,000 um2
+   * - macro area
+     - 5,769 um2
+   * - core at 46%
+     - about 30,000 um2
+
+The hold cells are five buffers on each of the 738 SRAM write-side inputs (42
+on each bank, 264 on the codebook store, 138 on the accumulator), about 3,700,
+and the rest are clock buffers and gates. The hold figure is an estimate,
+because it rests on the typical-only SRAM Liberty. The macro area is 8 x 351.1
+um2 for the banks, 1,556.1 um2 for the codebook store and 1,404.5 um2 for the
+accumulator. The core comes to (8,000 + 5,769) / 0.46 = 29,900 um2, which at
+the accumulator's 84 um is a width of about 355 um.
+
+LANES is the sizing parameter, allowed from 12 to 18. Cells are counted at the
+first synthesis, and LANES is then set once, to the value whose final placed
+count, with scan, repair, hold and clock cells, comes nearest 50,000. As a
+guide, a lane and its share of the crossbar come to about 2,000 cells on the
+estimates above, so each lane fewer removes about 2,000 placed cells and
+loosens the chunk bound, from 3,400 cycles at 16 lanes to 3,586 at 15, for
+example. The testbench reads the value from the LANES register.
