@@ -1,6 +1,6 @@
 // laiwu-gemv: codebook-lookup GEMV engine with sparse outlier correction
 module laiwu_gemv #(
-  parameter LANES = 16
+  parameter LANES = 12
 ) (
   input  wire         clk,
   input  wire         rst_n,
