@@ -1,7 +1,7 @@
 // Table bank: one 256x32 macro shared by the builder's writes and the lookup reads.
 // The builder's write is registered beside the macro before the select, so its
 // hold delay stays off the lookup address path, which runs straight from the
-// crossbar's arbiter to the pins. The read word is registered for the return.
+// crossbar's arbiter to the pins. The read word goes to the crossbar unregistered.
 module laiwu_bank (
   input  wire        clk,
   input  wire        reset,
@@ -12,7 +12,7 @@ module laiwu_bank (
 
   input  wire        read_enable,
   input  wire [7:0]  read_addr,
-  output reg  [31:0] read_data
+  output wire [31:0] read_data
 );
 
   reg        write_enable;
@@ -21,7 +21,6 @@ module laiwu_bank (
 
   wire        sram_ce;
   wire [7:0]  sram_addr;
-  wire [31:0] sram_rdata;
 
   // table write register
   always @(posedge clk) begin
@@ -47,13 +46,8 @@ module laiwu_bank (
     .we    (write_enable),
     .addr  (sram_addr),
     .wdata (write_data),
-    .rdata (sram_rdata)
+    .rdata (read_data)
   );
-
-  // read data register
-  always @(posedge clk) begin
-    read_data <= sram_rdata;
-  end
 
   // checks
   always @(posedge clk) begin

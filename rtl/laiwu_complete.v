@@ -29,12 +29,13 @@ module laiwu_complete #(
 
   reg [LANES-1:0] lane_ring;
   reg [9:0]       row;
+  reg [9:0]       rows_left;
   reg [15:0]      chunk;
   reg [19:0]      head_sum;
 
   wire [10:0] last_row = job_rows - 11'd1;
   wire [15:0] last_chunk = job_chunks - 16'd1;
-  wire        final_row = (row == last_row[9:0]);
+  wire        final_row = (rows_left == 10'd0);
   wire        head_done = |(lane_done & lane_ring);
 
   // The lane's done flag lags a take by two cycles, so a lane taken in the
@@ -62,19 +63,23 @@ module laiwu_complete #(
     if (reset) begin
       lane_ring <= {{(LANES-1){1'b0}}, 1'b1};
       row <= 10'd0;
+      rows_left <= 10'd0;
       chunk <= 16'd0;
     end else if (job_start) begin
       lane_ring <= {{(LANES-1){1'b0}}, 1'b1};
       row <= 10'd0;
+      rows_left <= last_row[9:0];
       chunk <= 16'd0;
     end else if (advance) begin
       if (final_row) begin
         lane_ring <= {{(LANES-1){1'b0}}, 1'b1};
         row <= 10'd0;
+        rows_left <= last_row[9:0];
         chunk <= chunk + 16'd1;
       end else begin
         lane_ring <= {lane_ring[LANES-2:0], lane_ring[LANES-1]};
         row <= row + 10'd1;
+        rows_left <= rows_left - 10'd1;
       end
     end
   end

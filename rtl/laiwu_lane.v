@@ -79,7 +79,8 @@ module laiwu_lane #(
 
   reg [127:0] match0;
   reg [127:0] match1;
-  reg [31:0]  group_seen;
+  reg [3:0]   group_any;
+  reg [31:0]  group_first;
   reg [15:0]  eligible0;
   reg [15:0]  eligible1;
   reg [15:0]  seen0;
@@ -168,20 +169,24 @@ module laiwu_lane #(
   wire [7:0]  young_work = (work0 & {8{role[2]}}) | (work1 & {8{role[3]}});
   wire [31:0] groups = {young_work & ~upper, young_work & upper, old_work & ~upper, old_work & upper};
 
+  // Each group of eight banks is searched on its own and the first group with
+  // work wins, which keeps the search two short trees deep.
   always @* begin : group_priority
-    integer k;
+    integer g;
+    integer b;
 
-    group_seen[0] = 1'b0;
-    for (k = 1; k < 32; k = k + 1) begin
-      group_seen[k] = group_seen[k-1] | groups[k-1];
+    for (g = 0; g < 4; g = g + 1) begin
+      group_any[g] = |groups[8*g +: 8];
+      for (b = 0; b < 8; b = b + 1) begin
+        group_first[8*g + b] = groups[8*g + b] & ~(|(groups[8*g +: 8] & ((8'd1 << b) - 8'd1)));
+      end
     end
   end
 
-  wire [31:0] group_pick = groups & ~group_seen;
-  wire        pick_valid = |groups;
-  wire        pick_old = |group_pick[15:0];
+  wire        pick_valid = |group_any;
+  wire        pick_old = group_any[0] | group_any[1];
   wire        pick_slot = pick_old ? older : ~older;
-  wire [7:0]  bank_pick = group_pick[7:0] | group_pick[15:8] | group_pick[23:16] | group_pick[31:24];
+  wire [7:0]  bank_pick = group_any[0] ? group_first[7:0] : group_any[1] ? group_first[15:8] : group_any[2] ? group_first[23:16] : group_first[31:24];
 
   // index choice: lowest pending index of the chosen slot in the chosen bank
   always @* begin : index_choice
@@ -196,11 +201,9 @@ module laiwu_lane #(
     end
     eligible0 = eligible0 & {16{~pick_slot}};
     eligible1 = eligible1 & {16{pick_slot}};
-    seen0[0] = 1'b0;
-    seen1[0] = 1'b0;
-    for (k = 1; k < 16; k = k + 1) begin
-      seen0[k] = seen0[k-1] | eligible0[k-1];
-      seen1[k] = seen1[k-1] | eligible1[k-1];
+    for (k = 0; k < 16; k = k + 1) begin
+      seen0[k] = |(eligible0 & ((16'd1 << k) - 16'd1));
+      seen1[k] = |(eligible1 & ((16'd1 << k) - 16'd1));
     end
   end
 

@@ -1,9 +1,9 @@
 // Allocator and crossbar between the lanes and the eight table banks. Requests
 // are registered beside the banks (R1); each bank then grants one requesting
 // lane round robin and reads the winner's word (X2). Every lane that asked the
-// same bank for that word is served by the one read (M3), and each served lane
-// gets its half of the word back (X4). The one-hot bank_turn advances every
-// cycle and sets the lanes' bank rotation.
+// same bank for that word is served by the one read, and its half of the word
+// is registered for the trip back to the lane (M3). The one-hot bank_turn
+// advances every cycle and sets the lanes' bank rotation.
 module laiwu_xbar #(
   parameter LANES = 16
 ) (
@@ -51,10 +51,7 @@ module laiwu_xbar #(
   reg [63:0]        m3_winner;
   reg [7:0]         lane_winner;
   reg [LANES-1:0]   served;
-
-  // X4: served lanes and their half-words
-  reg [3*LANES-1:0] entry_bank;
-  reg [LANES-1:0]   entry_half;
+  reg [16*LANES-1:0] served_entry;
   reg [4:0]         served_count;
 
   // bank rotation
@@ -97,10 +94,14 @@ module laiwu_xbar #(
         request_seen[l] = request_seen[l-1] | bank_request[l-1];
         masked_seen[l] = masked_seen[l-1] | masked_request[l-1];
       end
+      // The lanes after the winner are those with a request below them in
+      // the searched vector, so the next mask is that vector's seen flags.
       if (|masked_request) begin
         grant = masked_request & ~masked_seen;
+        priority_next[LANES*b +: LANES] = masked_seen;
       end else begin
         grant = bank_request & ~request_seen;
+        priority_next[LANES*b +: LANES] = request_seen;
       end
       winner_word = 8'd0;
       for (l = 0; l < LANES; l = l + 1) begin
@@ -108,10 +109,6 @@ module laiwu_xbar #(
       end
       read_enable[b] = |bank_request;
       read_addr[8*b +: 8] = winner_word;
-      priority_next[LANES*b] = 1'b0;
-      for (l = 1; l < LANES; l = l + 1) begin
-        priority_next[LANES*b + l] = priority_next[LANES*b + l - 1] | grant[l-1];
-      end
     end
   end
 
@@ -144,10 +141,12 @@ module laiwu_xbar #(
     m3_winner <= read_addr;
   end
 
-  // M3: merge compare against the bank's winner
+  // M3: merge compare against the bank's winner, then the served lane's
+  // half-word from the read data
   always @* begin : merge_compare
     integer l;
     integer b;
+    integer h;
 
     for (l = 0; l < LANES; l = l + 1) begin
       lane_winner = 8'd0;
@@ -155,6 +154,11 @@ module laiwu_xbar #(
         lane_winner = lane_winner | (m3_winner[8*b +: 8] & {8{m3_bank[3*l +: 3] == b[2:0]}});
       end
       served[l] = m3_valid[l] & (m3_word[8*l +: 8] == lane_winner);
+      served_entry[16*l +: 16] = 16'd0;
+      for (h = 0; h < 16; h = h + 1) begin
+        served_entry[16*l +: 16] = served_entry[16*l +: 16] | (read_data[16*h +: 16] & {16{{m3_bank[3*l +: 3], m3_half[l]} == h[3:0]}});
+      end
+      served_entry[16*l +: 16] = served_entry[16*l +: 16] & {16{served[l]}};
     end
   end
 
@@ -166,9 +170,9 @@ module laiwu_xbar #(
     end
   end
 
+  // An entry is zero unless its lane was served.
   always @(posedge clk) begin
-    entry_bank <= m3_bank;
-    entry_half <= m3_half;
+    entry <= served_entry;
   end
 
   // The grant count is taken from the registered served flags, which keeps it
@@ -188,19 +192,6 @@ module laiwu_xbar #(
       grant_count <= 5'd0;
     end else begin
       grant_count <= served_count;
-    end
-  end
-
-  // X4: each served lane's half-word from its bank's read register
-  always @* begin : entry_select
-    integer l;
-    integer h;
-
-    for (l = 0; l < LANES; l = l + 1) begin
-      entry[16*l +: 16] = 16'd0;
-      for (h = 0; h < 16; h = h + 1) begin
-        entry[16*l +: 16] = entry[16*l +: 16] | (read_data[16*h +: 16] & {16{entry_valid[l] & ({entry_bank[3*l +: 3], entry_half[l]} == h[3:0])}});
-      end
     end
   end
 
