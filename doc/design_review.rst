@@ -6,7 +6,10 @@ The plan was reviewed from the requirements and the plan alone, before any
 design work, by reviewers who had no part in it. They worked concrete cases
 through it and reported only faults they could show. The plan was then fixed
 for each finding. Rows DR-1 to DR-11 come from that review, and rows R2-1 to
-R2-3 from a later review of the plan.
+R2-3 from a later review of the plan. Rows F1 and F4 were found by the
+protocol model, which checked the lookup protocol before the lane and crossbar
+RTL was written (the specification, Protocol model). Its finding F2 is the
+case of R2-1, and F3 confirms the fix of DR-1.
 
 The last column names the test or run planned to cover each case. Bench runs
 are named by their plusarg (``+test=...``), the Murphi models run with
@@ -32,7 +35,8 @@ are named by their plusarg (``+test=...``), the Murphi models run with
        equals the table's. The rebuild starts after the bank read of the
        chunk's 16R-th grant.
      - ``+test=chunks`` (R = 1, 4, 16, K of 3 or more), ``+test=workload``
-       (R = 1,024), the Murphi lane-pipeline model
+       (R = 1,024), ``make model`` (lane-pipeline model, which fails without
+       the parity check)
    * - DR-2
      - After an odd number of STARTs, ``rst_n`` alone clears the core's
        last-seen START toggle, and the core starts a job nobody asked for.
@@ -133,8 +137,9 @@ are named by their plusarg (``+test=...``), the Murphi models run with
      - high
      - Dispatch rule. ``u_dispatch`` accepts a row of chunk c only when
        c <= tables_done.
-     - ``+test=chunks`` (R = 1, 4, 16), the Murphi lane-pipeline model with
-       the rule and, to show the case, without it
+     - ``+test=chunks`` (R = 1, 4, 16), ``make model`` (lane-pipeline model
+       with the rule), ``make -C model no-dispatch-rule`` (the case, without
+       the rule)
    * - R2-2
      - Metastable first reset stage releases ready early. With ready flops
        cleared from the first synchronizer stage, a first stage that goes
@@ -159,6 +164,34 @@ are named by their plusarg (``+test=...``), the Murphi models run with
        side reads STALE and BUSY until it arrives, and START is refused
        while BUSY.
      - ``+test=reset_core``, ``+test=reset_reg``, ``+test=reset_both``
+   * - F1
+     - Table built from the wrong activations. The rebuild waits only for an
+       occupied vector buffer. With R = 1, K = 3 and chunk 0's outlier list
+       held back, buffer 0 still holds vector 0 when table 1 is complete and
+       chunk 1's lookups are done, so table 2 is built from chunk 0's
+       activations and every row of chunk 2 is wrong.
+     - high
+     - ``vector_full`` means a complete vector that no rebuild has used yet,
+       and the rebuild of chunk c waits for it. That is the same as waiting
+       for vector c itself.
+     - ``make model`` (lane-pipeline model with the rule), ``make -C model
+       no-vector-count`` (the case, without it). Bench case still to be
+       added to ``+test=chunks``: R = 1 and 4, K = 3, chunk 0's outlier list
+       held back about 1,200 cycles while rows and activations are offered,
+       all sums checked and ``act_tready`` low for vector 2 until chunk 0's
+       row has left. The present runs pass with the rule removed.
+   * - F4
+     - Previous job's table read at job start. The banks keep a job's last
+       table, and with K odd its parity equals chunk 0's (K = 3 leaves table
+       2, parity 0). If ``table_valid`` stays set, the next job's rows read
+       that table before table 0 is built.
+     - high
+     - ``table_valid`` and ``tables_done`` are cleared when the core takes
+       START.
+     - ``make model`` (lane-pipeline model, jobs back to back),
+       ``+test=small`` (jobs after a job with K = 1, rows offered at START).
+       With the clear removed, every run but ``+test=workload`` and
+       ``+test=model_case`` fails.
 
 The review also worked through these cases without finding a fault: the table
 mapping against the builder and the lanes, the codebook port duty while a

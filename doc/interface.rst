@@ -11,8 +11,8 @@ document gives everything that can be seen at the ports and registers. The
 specification explains how the block produces it.
 
 A job has R rows (1 to 1024) and K chunks (1 to 65,535) of 64 columns. The
-block is built with the parameter LANES, planned at 16 and allowed from 12 to
-18, which the LANES register reports.
+block is built with the parameter LANES, allowed from 12 to 18 and set to 12
+in the trial netlist, which the LANES register reports.
 
 Ports
 =====
@@ -263,21 +263,33 @@ empty and is dropped.
 
 The triples of a chunk come in row order, and each chunk's list ends with a
 beat that has TLAST set. A chunk without outliers sends one beat of two empty
-triples with TLAST. A row may have several triples. Each non-empty triple is
-handled by the first of these rules that applies:
+triples with TLAST. A row may have several triples.
 
-1. A triple that follows, in the same chunk's list, a triple with row R or
-   more is dropped and sets OUTLIER_RANGE, because the chunk's rows are then
-   complete.
-2. A triple with row R or more is dropped and sets OUTLIER_RANGE.
-3. A triple whose row is less than the row of an earlier non-empty triple in
-   the same chunk's list goes backwards. It is dropped and sets OUTLIER_ORDER.
-4. Otherwise the triple is kept, and ``value * a[col]`` is added to its row.
+The block works through a chunk's rows in order and holds one of them at a
+time, the current row, starting at row 0. It takes the triples in list order,
+the low triple of a beat first, and applies at most one a cycle. An empty
+triple is ignored. It neither moves the current row nor counts for the order
+test. Each non-empty triple is handled by the first of these rules that
+applies:
+
+1. Once the chunk's last row has been released, every non-empty triple up to
+   and including the chunk's TLAST beat is dropped and sets OUTLIER_RANGE.
+2. A triple with row R or more releases the chunk's remaining rows, is
+   dropped and sets OUTLIER_RANGE. Rule 1 then drops the rest of the list.
+3. A triple whose row is below the current row goes backwards. It is dropped
+   and sets OUTLIER_ORDER.
+4. Otherwise the rows before the triple's row are released, that row becomes
+   the current row, and ``value * a[col]`` is added to it.
+
+When the beat with TLAST has been handled, the chunk's remaining rows are
+released without further triples. A released row carries the products of all
+its kept triples.
 
 For example, with R = 37 the list (row 5, row 3, row 40, row 7, row 36) keeps
-only the triple of row 5. Row 3 goes backwards, row 40 is out of range, and
-rows 7 and 36 come after row 40, so the last three all set OUTLIER_RANGE. Once
-TLAST has been transferred, the remaining rows of the chunk get no triples.
+only the triple of row 5, and rows 0 to 4 are released without triples. Row 3
+is below the current row 5 and sets OUTLIER_ORDER. Row 40 releases rows 5 to
+36 and sets OUTLIER_RANGE, and rows 7 and 36 come after it and set
+OUTLIER_RANGE too.
 
 Result stream
 -------------
@@ -432,9 +444,10 @@ BUSY reads 0 after a job, that job's final CHUNK_CYCLES, CHUNKS_DONE and error
 events are in place, because they come in the message that clears BUSY or in an
 earlier one. The core clears CHUNK_CYCLES and CHUNKS_DONE when it takes START.
 
-Chunk ``c``'s cycle count runs from the cycle after chunk ``c-1`` completed
-(for chunk 0, the cycle in which the core takes START) to the cycle in which
-chunk ``c``'s last row sum is written into the accumulator, both included.
+The chunk lengths behind CHUNK_CYCLES are counted as given in the
+specification, Chunk cycles. In short, chunk 0 is counted from the cycle in
+which the core starts the job, which is cycle 1, and every chunk ends with
+the accumulator write of its last row sum.
 
 ERROR
 -----
@@ -466,7 +479,8 @@ the same reg_clk cycle as the write that clears its bit leaves the bit set.
    * - 3
      - WRITE_BUSY
      - register side
-     - Write to ROWS, CHUNKS or SLOT while BUSY. The write is ignored.
+     - Write to ROWS, CHUNKS or SLOT while BUSY, STALE included. The write is
+       ignored.
    * - 4
      - CB_SLOT_ACTIVE
      - core
@@ -494,8 +508,8 @@ the same reg_clk cycle as the write that clears its bit leaves the bit set.
    * - 10
      - OUTLIER_RANGE
      - core
-     - Triple dropped because its row is R or more, or because it follows
-       such a triple in the same chunk's list.
+     - Triple dropped because its row is R or more, or because it comes
+       after the chunk's last row has been released (Outlier stream).
    * - 11
      - JOB_ABORTED
      - register side
@@ -629,8 +643,8 @@ unless the table says otherwise.
        reset, and does not otherwise. STATUS shows which once STALE clears.
    * - START written shortly before ``rst_n`` falls.
      - The job does not run, or is aborted, and JOB_ABORTED is set.
-   * - Write to ROWS, CHUNKS or SLOT while BUSY.
-     - Ignored, WRITE_BUSY. The running job keeps the values it started
+   * - Write to ROWS, CHUNKS or SLOT while BUSY, including while STALE.
+     - Ignored, WRITE_BUSY. A running job keeps the values it started
        with.
    * - Write to ERROR, or to a read-only or unmapped address, during a job.
      - ERROR bits written with 1 clear. Other writes are ignored without an
@@ -650,17 +664,27 @@ unless the table says otherwise.
    * - Codebook write meets a builder read of the codebook store.
      - The builder goes first and the write waits at most one cycle. The
        stored word is the same. ``act_tready`` may be low for that cycle.
-   * - Outlier triple whose row goes backwards.
+   * - Outlier triple whose row is below the current row.
      - Dropped, OUTLIER_ORDER.
    * - Outlier triple with row R or more.
-     - Dropped, OUTLIER_RANGE. The rest of that chunk's list is dropped with
-       OUTLIER_RANGE too, up to its TLAST.
+     - Dropped, OUTLIER_RANGE. The chunk's remaining rows are released, and
+       the rest of that chunk's list, up to and including its TLAST beat, is
+       dropped with OUTLIER_RANGE too.
    * - Empty triple (value 0).
      - Dropped without an error. It does not count for the order test.
    * - Activation -128.
      - Used as given. The table entries saturate to INT16 as specified.
    * - TLAST in the wrong place.
      - As in the TLAST table for each stream.
+   * - Index rows of chunk ``c`` while the table of chunk ``c-1`` is not
+       yet complete.
+     - They wait, and ``index_tready`` goes low once the port register is
+       full, until that table is complete. Rows never run two chunks ahead
+       of the table. Seen at the ports only as timing.
+   * - Activation vector of chunk ``c+2`` while chunk ``c``'s last row has
+       not left the block's outlier unit.
+     - It waits, and ``act_tready`` goes low once the port register is full,
+       until that row has left. Seen at the ports only as timing.
    * - Index, activation or outlier beats before START.
      - Up to two beats of each stream are held in its port register and
        taken by the next job. ``tready`` is low while the register is full.

@@ -17,9 +17,11 @@ level, ``laiwu_gemv``, sized for about 50,000 placed cells, with ten SRAM
 macros.
 
 This specification describes the trial netlist. RTL freeze has not been
-declared. The core outline and the lane count are fixed at RTL freeze, so the
-figures given for them here are the planned ones. Ports, stream formats and
-registers are specified in the interface document.
+declared, and the core outline is fixed only then, so the floorplan figures
+given here are the planned ones. LANES is set to 12 in the trial netlist,
+the lane count that came nearest the cell target after the first synthesis
+(Cells and area). Ports, stream formats and registers are specified in the
+interface document.
 
 Function
 ========
@@ -91,34 +93,42 @@ Activations
    chunk ``n`` and is written into buffer ``n mod 2``. A buffer is freed only
    when the last row of its chunk has left the outlier unit. Until then
    activation beats wait in the port register, and codebook beats behind them
-   wait too, because the stream is in order.
+   wait too, because the stream is in order. For each buffer ``u_act_buf``
+   reports ``vector_full`` to the sequencer, which means that the buffer holds
+   a complete vector that no rebuild has used yet. The flag is cleared by the
+   ``rebuild_start`` that uses the vector, usually long before the buffer is
+   freed.
 
 Rebuild
-   The rebuild of chunk ``c`` starts when ``c < K``, the vector of chunk ``c``
-   is complete, and either ``c`` is 0 or the 16R-th grant of chunk ``c-1`` has
-   been counted (that grant's bank read has happened). When it starts, the
-   sequencer drops ``table_valid``. When the builder's last word has been
-   issued, ``table_valid`` rises again, ``table_parity`` becomes ``c[0]`` and
-   ``tables_done`` becomes ``c+1``. A write reaches its macro at most two
-   cycles after the builder issues it, and a lookup reads the bank three
-   cycles after its request, so the last word is in place before the new
-   table is read.
+   The rebuild of chunk ``c`` starts when ``c < K``, ``vector_full[c mod 2]``
+   is set, and either ``c`` is 0 or the 16R-th grant of chunk ``c-1`` has been
+   counted (that grant's bank read has happened). The sequencer decides this
+   from registered state and raises ``rebuild_start`` in the next cycle.
+   ``table_valid`` is low from the ``rebuild_start`` cycle on. The builder
+   issues its first table write (``table_we``) 8 cycles after
+   ``rebuild_start`` and its last, the 256th, 518 cycles after it, and
+   ``rebuild_done`` follows in the next cycle, 519 cycles after
+   ``rebuild_start``. From the cycle after ``rebuild_done``, ``table_valid`` is
+   high again, ``table_parity`` is ``c[0]`` and ``tables_done`` is ``c+1``.
 
 Lookup
    Rows arrive on the index stream in order, row 0 to R-1 of chunk 0, then
-   chunk 1, and so on. Row ``r`` goes to lane ``r mod LANES``. A lane fetches
-   its row's 16 entries through the crossbar and adds them. Rows leave the
-   lanes in row order through the completion unit, the outlier unit adds the
-   row's triple products, and the accumulator adds the row sum into its INT32
-   total.
+   chunk 1, and so on. Row ``r`` goes to lane ``r mod LANES``, so with R below
+   the lane count the lanes from R up stay idle. A lane fetches its row's 16
+   entries through the crossbar and adds them. Rows leave the lanes in row
+   order through the completion unit, the outlier unit adds the row's triple
+   products, and the accumulator adds the row sum into its INT32 total.
 
 Drain
    After chunk K-1 the accumulator is read out on the result stream, four sums
    a beat in row order (``ceil(R/4)`` beats). The job ends with the transfer
    of the last result beat, and the engine is idle again.
 
-Three rules keep the chunks apart while rows of the next chunk fill free lane
-slots early.
+Chunk rules
+-----------
+
+Rows of the next chunk fill free lane slots early, and activation vectors
+arrive ahead of their chunk. These rules keep the chunks apart.
 
 * Parity rule. Each row slot carries its chunk's parity, and a slot may
   request only while ``table_valid`` is high and its parity equals
@@ -131,22 +141,64 @@ slots early.
   tell chunk ``c`` from chunk ``c+2``, and when R is no larger than the lane
   count, a lane that has finished its row of chunk ``c`` would otherwise take
   its row of chunk ``c+2`` while table ``c`` is still in the banks. A later
-  review of the plan added this rule (the design review, R2-1).
+  review of the plan added this rule (the design review, R2-1), and the
+  protocol model confirmed it (Protocol model, F2). With R = 1, K = 3 and
+  vector 1 held back, table 0 stays valid after row 0 of chunk 0 has
+  finished. Without the rule, row 0 of chunk 2 enters the freed slot, and
+  because its parity matches, it reads table 0.
 
-* Rebuild rule. The rebuild waits for the bank read of the chunk's last grant,
-  so no lookup can see a half-written table.
+* Rebuild rule. Because the rebuild waits for the bank read of the last grant
+  of the chunk before, no lookup can see a half-written table. It waits for
+  ``vector_full``, not merely for an occupied buffer (Protocol model, F1). A
+  buffer stays occupied until the last row of its chunk has left the outlier
+  unit, and the outlier unit holds a row until it sees a triple for a later
+  row or the chunk's TLAST. When the outlier stream lags, buffer ``c mod 2``
+  can still hold vector ``c-2`` after table ``c-1`` is complete and chunk
+  ``c-1``'s lookups are done. A rebuild started then would build table ``c``
+  from chunk ``c-2``'s activations, and every row of chunk ``c`` would be
+  wrong. Vector ``c`` can enter the buffer only after vector ``c-2`` has been
+  freed, so waiting for ``vector_full`` is the same as waiting for vector
+  ``c`` itself.
+
+* Job start rule. The core clears ``table_valid`` and ``tables_done`` when it
+  takes START (Protocol model, F4). The banks keep the previous job's last
+  table, and when that job had an odd K its parity equals chunk 0's (K = 3
+  leaves table 2, parity 0). Without the clear, rows of the new job would read
+  that table before table 0 is built.
 
 Chunk 0 writes its sums without reading, so a job does not see the previous
 job's totals.
+
+Completion, outliers and accumulation
+-------------------------------------
+
+``u_complete`` takes finished rows from the lanes in row order and
+sign-extends their sums to 32 bits. ``u_outlier`` holds the first row it has
+not yet released (the current row) and compares the chunk's triples with it.
+It applies the rules of the interface document, Outlier stream, adds
+``value * a[col]`` for each triple of the current row, and releases the row
+when a triple for a later row or the chunk's TLAST arrives. It applies at most
+one product a cycle, the low triple of a beat before the high one, so the
+activation buffer needs only one read port for it.
+
+When the last row of a chunk leaves ``u_outlier``, the chunk's activation
+buffer is freed. The next chunk's first row leaves no sooner than five cycles
+later. The accumulator takes a row every cycle and writes a chunk's last word
+four cycles after it takes the chunk's last row, and the gap keeps the next
+chunk's first read behind every write of the chunk before. In every chunk the
+word that holds row R-1 is written with 0 in its lanes above R-1, which is
+where the zeros in the last result beat come from.
 
 Chunk cycles
 ------------
 
 The throughput figure of the requirements counts chunk cycles as follows.
-Chunk ``c``'s count runs from the cycle after chunk ``c-1`` completed (for
-chunk 0, the cycle in which the core takes START) to the cycle in which chunk
-``c``'s last row sum is written into the accumulator, both included. The
-CHUNK_CYCLES register holds the largest count of the job.
+Chunk ``c``'s count runs from the cycle after chunk ``c-1`` completed to the
+cycle in which the accumulator writes the word that holds chunk ``c``'s last
+row sum (``chunk_done``), both included. For chunk 0 the count starts with the
+cycle in which the sequencer raises ``job_start``, which is cycle 1. The
+CHUNK_CYCLES register holds the largest count of the job and saturates at
+2^32-1.
 
 Units
 =====
@@ -179,21 +231,22 @@ Core modules take ``clk`` and an active-high synchronous ``reset``.
    * - ``u_act_buf``
      - ``laiwu_act_buf``
      - TUSER decode of the activation and codebook stream, two 64-byte
-       activation vectors, ``vector_full`` to the sequencer, activation bytes
-       to the builder and the outlier unit.
+       activation vectors, ``vector_full`` (complete and not yet used by a
+       rebuild) to the sequencer, activation bytes to the builder and the
+       outlier unit.
    * - ``u_codebook``
      - ``laiwu_codebook``
      - Codebook store (64 x 256 macro, two slots of 32 words). Assembles four
        beats into a word and writes it in a cycle the builder leaves free.
    * - ``u_builder``
      - ``laiwu_builder``
-     - Eight pipelined dot-product units (32 INT8 multipliers) with INT16
-       saturation and pair assembly. Writes one word to all eight banks every
-       other cycle.
+     - Eight pipelined dot-product units (``laiwu_dot4``, 32 INT8
+       multipliers in all) with INT16 saturation and pair assembly. Writes
+       one word to all eight banks every other cycle.
    * - ``u_bank[0..7]``
      - ``laiwu_bank``
      - Table bank (256 x 32 macro), the register for the builder's write
-       beside the macro, the read/write select and the output register.
+       beside the macro and the read/write select.
    * - ``u_dispatch``
      - ``laiwu_dispatch``
      - Deals index rows to lanes in rotation under the dispatch rule, checks
@@ -213,17 +266,20 @@ Core modules take ``clk`` and an active-high synchronous ``reset``.
    * - ``u_outlier``
      - ``laiwu_outlier``
      - Applies the order and range rules to the triples and adds the INT16 x
-       INT8 products into the row's sum. Frees an activation vector when the
-       last row of its chunk leaves.
+       INT8 products into the row's sum, one a cycle. Frees an activation
+       vector when the last row of its chunk leaves, and leaves five cycles
+       between chunks.
    * - ``u_accum``
      - ``laiwu_accum``
      - Accumulator (256 x 128 macro), read-modify-write of four sums a word,
-       result drain and the result port registers.
+       ``chunk_done`` and ``job_done`` to the sequencer, result drain and the
+       result port registers.
 
 Synchronizers, clock gates and SRAMs sit behind small wrappers:
-``laiwu_reset_sync`` (three-flop reset synchronizer), ``laiwu_sync`` (flop
-chain for toggles and levels), ``laiwu_clock_gate`` (ICG cell with ``scan_en``
-as test enable) and the three SRAM wrappers. Each lane, the builder, the
+``laiwu_reset_sync`` (three-flop reset synchronizer), ``laiwu_sync`` (two
+flops, with a ``WIDTH`` parameter and no stage-count parameter, for toggles
+and levels), ``laiwu_clock_gate`` (ICG cell with ``scan_en`` as test enable)
+and the three SRAM wrappers. Each lane, the builder, the
 outlier unit and the wide enabled registers are clock-gated, and each gate's
 enable includes its domain's ``reset``, so a reset reaches flops behind a
 closed gate.
@@ -235,12 +291,15 @@ its cells, paths and region by name.
 Lookup pipeline
 ===============
 
-A lane presents one request a cycle, ``{bank, word, half, slot}``, for a
-pending index of its older row, or else of its younger row, subject to the
-parity rule. To spread the load, lane ``l`` in cycle ``t`` starts its search
-at bank ``(t + l) mod 8`` and takes the first bank in rotation for which that
-row has a pending index. Which pending index of that bank it takes is free,
-because the result does not depend on it.
+A lane holds two rows in two slots, which it fills in turn, and its older slot
+is the one whose row entered first. It presents one request a cycle,
+``{bank, word, half, slot}``. It serves the older row if that row has a
+pending index it may request (the slot is valid, ``table_valid`` is high and
+the slot's parity equals ``table_parity``), and otherwise the younger row
+under the same condition. To spread the load, lane ``l`` in cycle ``t`` starts
+its search at bank ``(t + l) mod 8``, takes the first bank in rotation in
+which that row has a pending index, and takes the lowest-numbered pending
+index of that bank. These choices change only the timing, never a sum.
 
 .. list-table::
    :header-rows: 1
@@ -269,32 +328,59 @@ because the result does not depend on it.
        is served by the one read, whatever half it wants. Output register.
    * - X4
      - ``u_xbar`` to the lane
-     - Each lane selects its bank and half and adds the entry into the slot's
-       running sum.
+     - The served entry goes back to its lane and is added into the slot's
+       running sum. A lost index returns to pending.
 
 Grant or loss is back at the lane three cycles after the request register is
-loaded, and a lost index returns to pending. Counting from the clock edge that
-loads the request register at the end of L0, the entry is in the running sum
-four edges later, at the end of X4. The requirement allows five, and the spare
-cycle is held for timing closure.
+loaded. A lost index is pending again from the cycle after X4 and can be
+presented then. There is no bypass from X4 to L0 within one cycle. Counting
+from the clock edge that loads the request register at the end of L0, the
+entry is in the running sum four edges later, at the end of X4. The
+requirement allows five, and the spare cycle is held for timing closure.
 
-``u_xbar`` reports ``grant_count`` in the cycle of the bank reads. It counts
-lane lookups, so a read that serves three merged lanes counts three. The
-sequencer sums it to 16R per chunk, which gates the next rebuild.
+In X2 each bank grants its round-robin winner, and the bank's pointer then
+moves to the lane after the winner. A row leaves its lane in the cycle after
+its last entry has been added, once ``u_complete`` takes it in row order, and
+the slot is free for a new row after that.
+
+``u_xbar`` counts lane lookups in ``grant_count``, so a read that serves three
+merged lanes counts three. It takes the count from the registered served
+flags, and the count reaches the sequencer two cycles after the read data. The
+sequencer loads 16R when a table completes and subtracts the count each cycle,
+and the next rebuild waits for zero. A late count only delays the rebuild.
 
 The bank address and control pins take both the lookup address and the
 builder's write. The builder's ``table_we``, ``table_addr`` and ``table_wdata``
-are registered beside each macro ahead of the select, and the write reaches the
-macro at most two cycles after ``table_we``. Hold buffers for the write inputs
+are registered beside each macro ahead of the select, so the write is on the
+macro port in the cycle after ``table_we``. Hold buffers for the write inputs
 go on that register's path, so none lands on X2. Lookups do not run during a
 rebuild, because ``table_valid`` is low, so the select does not have to choose
 between a read and a write.
 
-The lane, request, grant, replay and merge rules form a memory access protocol
-with replay. They are model-checked in Murphi (``make model``) with one model
-of the messages and one of the lane pipeline, cycle by cycle, at two lanes, two
-banks and across chunk boundaries, so that the parity stall and the dispatch
-rule are in them.
+Bank write margin
+-----------------
+
+The last table write of a rebuild must be in its bank before the first lookup
+read of the new table reaches the bank port (Protocol model, F5). The model
+takes the tightest timing that the rules allow: the write on the port up to two
+cycles after ``table_we``, ``rebuild_done`` in the cycle after the last
+``table_we``, ``table_valid`` high in the cycle after ``rebuild_done``, and
+L0 using ``table_valid`` and ``table_parity`` directly. It passes with the
+write three cycles after ``table_we`` and fails at four, when the last write
+and the first read meet on the bank port in the same cycle. The margin is
+therefore one cycle.
+
+The RTL has more. The write is on the port one cycle after ``table_we``, and
+each lane registers ``table_valid`` and ``table_parity`` into its slot
+request flags before L0 uses them, so the first read of a new table reaches
+the port no sooner than five cycles after the last ``table_we``. A register
+added on the builder's write path uses up this margin, and one added on the
+``table_valid`` path adds to it. ``laiwu_bank`` asserts in simulation that no
+read meets a write.
+
+The lane, request, grant, replay and merge rules form a memory access
+protocol with replay. They were model-checked before the lane and crossbar RTL
+was written (Protocol model).
 
 Memories
 ========
@@ -511,11 +597,14 @@ the register side's window in reg_clk cycles.
    after the pin rises. With a shorter pulse that change could come later,
    after the other side had stopped masking.
 
-3. Core window. The register side clears ``start_toggle`` at most Tr after
-   ``reg_rst_n`` rises, and the core acts on the change up to four clk edges
-   later (two synchronizer stages, one edge of metastability and the compare).
-   The core's view of the reset can end at its third edge after the rise, so
-   the window needs (2 + Nc) Tc >= Tr + 4 Tc, that is Nc >= 8.
+3. Core window. The register side holds ``start_toggle`` cleared while its
+   own ``reset`` is asserted, which lasts until its third or fourth edge after
+   ``reg_rst_n`` rises. We take 4 Tr after the rise as the latest time the
+   toggle can change, a bound that holds for any pulse length. The core acts
+   on the change up to four clk edges later (two synchronizer stages, one edge
+   of metastability and the compare). The core's view of the reset can end
+   just after 2 Tc past the rise, at its third edge, so the window needs
+   (2 + Nc) Tc >= 4 Tr + 4 Tc. With Tr = 6 Tc that is Nc >= 26.
 
 4. Register-side window. The core clears its message toggle at its fourth or
    fifth edge after ``rst_n`` falls, by 4.2 ns, and the register side acts on
@@ -540,7 +629,8 @@ that is the minimum length there. Counting edges of the two 10 ns clocks, the
 core's cleared toggle can be acted on as late as the register side's ninth
 edge after the fall. A 40 ns pulse keeps the view until the seventh edge at
 the earliest, and two window cycles mask through the ninth, which is why Nr is
-2.
+2. With both clocks at 10 ns, steps 3 and 5 give Nc >= 6 and Nc >= 2.
+``laiwu_regs`` uses Nc = 40 and Nr = 2 in both modes.
 
 .. list-table::
    :header-rows: 1
@@ -551,8 +641,8 @@ the earliest, and two window cycles mask through the ninth, which is why Nr is
      - Shift
      - ``laiwu_regs``
    * - core window Nc (clk cycles)
-     - at least 22
-     - at least 3
+     - at least 26
+     - at least 6
      - 40
    * - register-side window Nr (reg_clk cycles)
      - at least 0
@@ -753,13 +843,23 @@ Chunk bound
 
 The requirement is at most 600 + 44,800/LANES cycles for a 1,024-row by
 64-column chunk with uniformly random indices and 1% outliers, rebuild
-included. A chunk spends about 512 cycles on the rebuild, the lookups, and
-about 50 cycles of pipeline and tail through completion, outliers and the
-accumulator. The eight banks give at most eight reads a cycle, so the 16,384
-lookups of a chunk need at least 2,048 cycles at any lane count, less what
-merging saves, which is little for random indices. A simple cycle model of the
-lookup policy (random indices, two slots, no outliers) gave about 2,400 lookup
-cycles at 16 lanes and 2,380 at 18.
+included. A chunk spends about 520 cycles on the rebuild, then the lookups,
+and a short tail through completion, outliers and the accumulator. The eight
+banks give at most eight reads a cycle, so the 16,384 lookups of a chunk need
+at least 2,048 cycles at any lane count, less what merging saves, which is
+little for random indices (50 to 80 merged lookups a chunk). With more lanes
+the lookup time therefore levels off, near 2,430 cycles at 18 lanes.
+
+The reference model measures the lookup policy of this specification with its
+cycle model (``python3 model/laiwu_gemv_ref.py throughput``). The standard run
+has 8 jobs of 5 chunks of 1,024 rows and 64 columns, with uniform indices and
+1% outliers (seed 1). It takes the rebuild as 515 cycles and never lets the
+index stream or the activations run late. Because 16 to 18 lanes have the
+least margin, a longer run of 150 chunks (30 jobs of 5, seed 2) was made for
+them. The RTL figure is the longest chunk that the testbench's sustained run
+(``+test=workload``, R = 1,024, K = 4) reads from CHUNK_CYCLES. The reference
+model counts chunk 0 from START and the later chunks as the specification
+does. Mean and worst are taken over chunks 1 to 4 of each job.
 
 .. list-table::
    :header-rows: 1
@@ -790,18 +890,61 @@ cycles at 16 lanes and 2,380 at 18.
      - 2,960
      -
      - 2,942
-   * - measured by the reference model
-     - to be added
-     - to be added
-     - to be added
-     - to be added
-     - to be added
-     - to be added
-     - to be added
+   * - reference model, lookup cycles (mean)
+     - 2,716
+     - 2,632
+     - 2,554
+     - 2,498
+     - 2,458
+     - 2,449
+     - 2,430
+   * - reference model, chunk (mean)
+     - 3,231
+     - 3,143
+     - 3,072
+     - 3,014
+     - 2,973
+     - 2,963
+     - 2,944
+   * - reference model, chunk (worst)
+     - 3,268
+     - 3,209
+     - 3,162
+     - 3,076
+     - 3,051
+     - 3,016
+     - 2,994
+   * - reference model, chunk 0 (worst)
+     - 3,264
+     - 3,225
+     - 3,086
+     - 3,044
+     - 3,023
+     - 3,010
+     - 2,984
+   * - reference model, 150 chunks (worst)
+     -
+     -
+     -
+     -
+     - 3,069
+     - 3,086
+     - 3,047
+   * - RTL, ``+test=workload`` (longest chunk)
+     - 3,343
+     -
+     -
+     -
+     - 3,087
+     -
+     -
 
-At 16 lanes the estimate leaves 440 cycles (13%), and at 18 lanes 146 cycles
-(under 5%). The figure that counts is the one the sustained testbench run
-(``+test=workload``) reads from CHUNK_CYCLES on the routed netlist.
+At 12 lanes, the trial netlist's count, the RTL's longest chunk leaves 990
+cycles (23%). At 16 lanes the reference model's worst chunk leaves 349 cycles
+(10%) and the RTL's 313 (9%). At 18 lanes the longer run leaves only 41 cycles
+(1.3%), so 18 lanes would have almost no margin. The figure that counts is the
+one that the sustained testbench run reads from CHUNK_CYCLES on the routed
+netlist.
 
 Cells and area
 --------------
@@ -842,3 +985,250 @@ guide, a lane and its share of the crossbar come to about 2,000 cells on the
 estimates above, so each lane fewer removes about 2,000 placed cells and
 loosens the chunk bound, from 3,400 cycles at 16 lanes to 3,586 at 15, for
 example. The testbench reads the value from the LANES register.
+
+The first full synthesis at 16 lanes gave 73,136 cells, 12,659 of them
+flip-flops. A lane alone maps to about 2,050 cells and the crossbar to about
+6,700 at 16 lanes, so every lane count from 12 to 18 lands above 50,000. LANES
+is set to 12, which comes nearest, at about 63,000 cells before placement. The
+estimates in the table above are the plan's and have not been revised, and the
+outline is set at RTL freeze from the synthesized area and the starting
+utilization.
+
+Protocol model
+==============
+
+The lane, request, grant, replay and merge rules, with the rebuild and
+dispatch rules around them, were model-checked in Murphi before the lane and
+crossbar RTL was written. The two models are in ``model/`` and run under
+rumur (2025.02.02). Both use two lanes, two banks and two indices a row,
+the smallest size at which requests collide on a bank, merge on a word and
+cross a chunk boundary.
+
+Message model (``lookup_messages.m``)
+   Lanes send ``{slot, index, bank, word}`` requests into queues. In each
+   arbiter cycle the head request of every lane is taken, each bank goes to
+   its round-robin winner, every head request for the winner's word is
+   merged, and each lane gets back GRANT, which carries the tag of the table
+   word that was read, or LOSS. A lane that receives a response it does not
+   expect (for an empty slot, for an index not in flight or for another word)
+   fails an assertion. The sequencer, the builder (word by word, so that a
+   half-built table can be read), the dispatch rule, in-order completion and
+   back-to-back jobs are in the model.
+
+Lane-pipeline model (``lane_pipeline.m``)
+   The pipeline cycle by cycle, with the L0, R1, X2, M3 and X4 registers of
+   every lane and two row slots in which each index is pending, in flight or
+   added. It has the per-bank round robin with merge, the SRAM read in M3, the
+   bank write register, the parity rule, the rebuild after the counted grants,
+   the dispatch rule, two activation buffers, a one-row outlier unit that can
+   stall for any number of cycles, and back-to-back jobs. It has only the
+   stalls and bypasses that this specification states. Three switches select
+   variants: ``DISPATCH_RULE`` (dispatch rule on or off),
+   ``VECTOR_COUNT_RULE`` (the rebuild waits for a vector that no rebuild has
+   used, or only for an occupied buffer) and ``FREE_ENVIRONMENT`` (activation
+   vectors and outlier releases at any time, or as soon as they can be taken).
+
+The models check the following. Latency and the bank port are checked in the
+pipeline model only.
+
+Ownership
+   Every index in flight is carried by exactly one pipeline register or
+   message of its lane, and a response for an index that is not in flight is
+   an error. The grants counted in a chunk never exceed 16R. A lost index
+   returns to pending and is replayed.
+
+Data
+   Every entry added comes from a table word written in this job for the
+   row's own chunk. Reading a word that is unwritten, half rebuilt, left from
+   the previous job or built for another chunk is an error. Table ``c`` must
+   be built from vector ``c``, and the outlier unit must see the row's own
+   vector. A table write and a lookup read never meet on one bank port.
+
+Order
+   The older slot of the lane that holds the next row in order holds exactly
+   that row, and rows leave in row order.
+
+Deadlock
+   The message model has no stuck state, and from every reachable state the
+   job can complete (rumur liveness, AG EF). Full liveness was far too slow in
+   the pipeline model, so it checks bounded progress instead. With every input
+   offered, no more than nine cycles in a row pass without an entry being
+   added or a row leaving the outlier unit. A limit of 10 passes at R = 1, 2
+   and 3, and one of 8 fails at R = 1. The longest quiet stretch is the start
+   of chunk 0 (vector, rebuild, first lookup). Rows leave only in order, and
+   only a finite number of entries can be added before a row must leave, so
+   the bound also rules out a starved row.
+
+Latency
+   Every grant is in the running sum at X4, four cycles after its L0 cycle.
+   This is an invariant against the limit of five and is also asserted at the
+   add.
+
+Runs
+----
+
+The times are for six threads. All of ``make model`` took about four
+minutes, compiles included.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 40 14 10 12
+
+   * - Run
+     - Size
+     - States
+     - Time
+     - Result
+   * - ``messages``
+     - 2 lanes, 2 banks, 2 indices a row, R = 2, K = 3, queues 2 deep,
+       jobs back to back
+     - 56,387
+     - 2 s
+     - pass, liveness included
+   * - ``pipeline_r1``
+     - 2 lanes, 2 banks, 2 indices a row, R = 1, K = 3, free inputs
+     - 62,404
+     - 1 s
+     - pass
+   * - ``pipeline_r2``
+     - as ``pipeline_r1`` with R = 2
+     - 16,346,129
+     - 144 s
+     - pass
+   * - ``pipeline_r3``
+     - R = 3, vectors and outlier releases as soon as they can be taken
+     - 5,581,510
+     - 42 s
+     - pass
+   * - ``pipeline_no_dispatch_rule``
+     - R = 1, ``DISPATCH_RULE`` = 0
+     - 41,976 to the error
+     - under 1 s
+     - fails as expected (F2)
+   * - ``pipeline_no_vector_count``
+     - R = 1, ``VECTOR_COUNT_RULE`` = 0
+     - 23,315 to the error
+     - under 1 s
+     - fails as expected (F1)
+
+Findings
+--------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 54 40
+
+   * - Id
+     - Finding
+     - Rule
+   * - F1
+     - New. With the rebuild waiting only for an occupied buffer, table
+       ``c`` can be built from vector ``c-2`` when the outlier stream lags.
+       The variant fails with "table built from another chunk's
+       activations".
+     - ``vector_full`` means complete and not yet used by a rebuild
+       (Chunk rules, Rebuild rule).
+   * - F2
+     - Expected. Without ``c <= tables_done`` a row of chunk ``c+2`` reads
+       table ``c``. The variant fails with "entry read from another chunk's
+       table".
+     - Dispatch rule (Chunk rules).
+   * - F3
+     - Confirms the parity rule. A hand mutant without the parity check fails
+       at R = 2 with a read of another chunk's table, and the message model
+       counts more grants than lookups in the chunk.
+     - Parity rule (Chunk rules). With the dispatch rule it is sufficient.
+   * - F4
+     - A hand mutant that leaves ``table_valid`` set at job start fails at
+       R = 1 with a read of the previous job's table.
+     - Job start rule (Chunk rules).
+   * - F5
+     - The bank write passes at two and three cycles after ``table_we`` and
+       fails at four. Raising ``rebuild_done`` in the cycle of the last
+       ``table_we`` still passes at two.
+     - Bank write margin (Lookup pipeline).
+   * - F6
+     - No deadlock, no lost or duplicated index, rows in order and a latency
+       of four cycles, at every size run. A hand mutant that never replays a
+       lost index fails "index in flight exactly once" at R = 2, which shows
+       that the ownership invariant can fail.
+     -
+
+The hand mutants were run once and are not make targets. Each counterexample
+has a testbench case, listed in the design review table. The trace of F1, at
+R = 1 and K = 3, runs as follows.
+
+1. START. Vector 0 arrives, row 0 of chunk 0 enters slot 0 of lane 0, table 0
+   is built and the row's lookups finish.
+2. Vector 1 arrives and row 0 of chunk 1 enters slot 1. Rebuild 1 runs once
+   chunk 0's grants have been counted.
+3. Chunk 0's row leaves the lanes and waits in the outlier unit, because
+   chunk 0's TLAST beat has not come. Buffer 0 still holds vector 0.
+4. Table 1 is complete (``tables_done`` = 2), row 0 of chunk 2 is accepted,
+   and chunk 1's lookups finish.
+5. Rebuild 2 starts because buffer 0 is occupied, but the buffer holds
+   vector 0. Vector 2 cannot even have arrived.
+
+At full size the same case needs chunk ``c-1``'s R rows to fit in the lanes
+behind the held row, so it can happen for R up to about twice the lane count.
+
+Choices fixed by the models
+---------------------------
+
+Where the plan left a choice, the models fixed one, and the RTL follows it.
+The lane's choice of row, bank and index, the replay of a lost index from the
+next cycle without a bypass, the round-robin pointer, the merge and the use of
+the two slots are given in Lookup pipeline. The rebuild is started from
+registered state, and the job start rule is given in Operation. The model
+takes the tightest timing that the rules allow: ``grant_count`` in the M3
+cycle, ``table_valid`` low from the cycle after ``rebuild_start``, the first
+``table_we`` no sooner than the cycle after ``rebuild_start``,
+``rebuild_done`` in the cycle after the last ``table_we`` and ``table_valid``
+high in the cycle after ``rebuild_done``. The RTL counts grants two cycles
+later, drops ``table_valid`` one cycle sooner and issues its first write
+later, and each of these differences adds margin.
+
+What the models leave out
+-------------------------
+
+* Size. Two lanes rather than 12 to 18, two banks rather than eight, two
+  indices a row rather than 16, two words a bank rather than 256, K = 3
+  (jobs repeat) and R from 1 to 3. With two banks the bank preference
+  rotates over two banks, not eight.
+* Index values. The pipeline model gives each index one of three values
+  (bank 0 word 0, bank 1 word 0, bank 0 word 1), which keeps conflicts and
+  merges but drops bank 1 word 1. The message model fixes each index value by
+  chunk, row and index, chosen so that rows in flight together meet both a
+  conflict and a merge. With free values it ran past 20 million states.
+* Inputs at R = 3. That run offers vectors and outlier releases as soon as
+  they can be taken, because with free inputs it explored 24 million states
+  in 300 s without finishing. Free inputs are covered at R = 1 and 2, where
+  F1 and F2 show.
+* Detail. The rebuild is two write cycles, starting the cycle after
+  ``rebuild_start``, instead of 256 writes through the builder pipeline. An
+  activation vector arrives as one event, not eight beats. The outlier unit
+  holds one row and does no arithmetic. Sums are not computed. The models
+  track which entries were added and from which table (chunk and job) they
+  came.
+* Units and events. The accumulator and the result stream, resets
+  (``rst_n`` in mid-job, the design review's DR-2 and DR-4), clock gating,
+  the register interface, codebook slots and loads, the index TLAST error
+  and the port skid buffers are not modelled.
+* Progress. In the pipeline model deadlock freedom is the bounded-progress
+  check with every input offered, not a full fairness proof.
+* Traces. The counterexamples come from a multi-threaded search, so they are
+  short but not always the shortest.
+
+Running the models
+------------------
+
+``make model`` runs the message model and the pipeline model at R = 1, 2 and
+3, with six threads and a limit of 300 s for each run (``THREADS`` and
+``TIME_LIMIT`` in ``model/Makefile``). rumur's C output is compiled with
+``-O2 -mcx16`` in ``build/model/``. A time-out, a verifier crash or an error
+message fails the run. With four threads ``pipeline_r2`` takes about 220 s,
+close to the limit. ``make -C model expect-fail`` runs the two variants with
+a rule removed. Each passes only if its verifier fails with a data error (a
+read of another chunk's table or activations), and it prints the trace.
+``make -C model no-dispatch-rule`` and ``make -C model no-vector-count`` run
+one variant each. The model runs are not part of CI.
