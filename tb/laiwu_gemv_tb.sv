@@ -1321,6 +1321,68 @@ module laiwu_gemv_tb;
       run_job(random_job(100, 2, 1, 5, ROWS_LOW_SET));
       set_stalls(30, 20, 20, 40);
       run_job(random_job(2 * lanes + 3, 2, 0, 5, ROWS_IDENTICAL));
+      set_stalls(0, 0, 0, 0);
+      bank_pairs();
+    endtask
+
+    // Even lanes look up one bank and odd lanes another, and the rows of each
+    // group are identical, so every request of a group is merged and no bank
+    // read is ever lost. The two groups ask for different words, and requests
+    // to different banks never compete, so the chunk must take the same number
+    // of cycles for every pair of banks.
+    function Job bank_pair_job(int even_bank, int odd_bank, logic [4:0] columns [16]);
+      Job job;
+      logic [127:0] row;
+      triple_list_t none;
+      job = new_job(2 * lanes, 1, 0);
+      for (int r = 0; r < job.rows; r++) begin
+        for (int k = 0; k < 16; k++)
+          if ((r % lanes) % 2 == 0)
+            row[8 * k +: 8] = {columns[k], 3'(even_bank)};
+          else
+            row[8 * k +: 8] = {~columns[k], 3'(odd_bank)};
+        job.index_beats.push_back({r == job.rows - 1, row});
+      end
+      add_random_vectors(job);
+      add_outlier_chunk(job, none);
+      compute_expected(job);
+      return job;
+    endfunction
+
+    task bank_pairs();
+      logic [4:0] columns [16];
+      logic [31:0] value;
+      int even_banks [$];
+      int odd_banks [$];
+      int reference;
+
+      // banks one address bit apart both ways round, and opposite corners
+      for (int bank = 0; bank < 8; bank++)
+        for (int bit_number = 0; bit_number < 3; bit_number++)
+          if ((bank & (1 << bit_number)) == 0) begin
+            even_banks.push_back(bank);
+            odd_banks.push_back(bank | (1 << bit_number));
+            even_banks.push_back(bank | (1 << bit_number));
+            odd_banks.push_back(bank);
+          end
+      for (int bank = 0; bank < 4; bank++) begin
+        even_banks.push_back(bank);
+        odd_banks.push_back(bank ^ 7);
+      end
+
+      for (int k = 0; k < 16; k++)
+        columns[k] = 5'(random_data());
+      reference = -1;
+      foreach (even_banks[n]) begin
+        run_job_offered(bank_pair_job(even_banks[n], odd_banks[n], columns), 40);
+        reg_read(ADDR_CHUNK_CYCLES, value);
+        if (reference < 0)
+          reference = int'(value);
+        else if (int'(value) != reference)
+          fail($sformatf("CHUNK_CYCLES %0d with even lanes on bank %0d and odd lanes on bank %0d, %0d with the first pair",
+                         value, even_banks[n], odd_banks[n], reference));
+      end
+      $display("merge: %0d bank pairs without conflicts, CHUNK_CYCLES %0d", even_banks.size(), reference);
     endtask
 
     // +test=stalls
@@ -1434,6 +1496,10 @@ module laiwu_gemv_tb;
       run_job(last_row_job(2 * lanes - 1, 4, 1));
       set_stalls(0, 0, 0, 0);
 
+      // 2^n + 1 chunks carry or borrow through bit n of a chunk counter
+      run_job(last_row_job(2, 17, 0));
+      run_job(last_row_job(3, 33, 1));
+
       // codebook of -128 everywhere and activations of -127 saturate every table entry
       for (int n = 0; n < 128; n++)
         content[n] = 64'h8080808080808080;
@@ -1489,6 +1555,32 @@ module laiwu_gemv_tb;
       reg_read(16'h0011, value);
       if (value != 32'h25)
         fail($sformatf("ROWS written at 0x0012 and read at 0x0011 gives 0x%x, expected 0x25", value));
+
+      // unused words of the map, and every address bit above it
+      for (int n = 10; n < 16; n++) begin
+        reg_write(16'(4 * n), 32'hFFFFFFFF);
+        reg_read(16'(4 * n), value);
+        if (value != 0)
+          fail($sformatf("unmapped address 0x%04x reads 0x%x, expected 0", 4 * n, value));
+      end
+      for (int b = 6; b < 16; b++) begin
+        logic [15:0] high;
+        high = 16'(1 << b);
+        reg_write(high | ADDR_ROWS, 32'h3);
+        reg_write(high | ADDR_CONTROL, 32'h1);
+        reg_read(high | ADDR_ROWS, value);
+        if (value != 0)
+          fail($sformatf("unmapped address 0x%04x reads 0x%x after a write, expected 0", high | ADDR_ROWS, value));
+        reg_read(high | ADDR_ID, value);
+        if (value != 0)
+          fail($sformatf("unmapped address 0x%04x reads 0x%x, expected 0", high | ADDR_ID, value));
+      end
+      reg_read(ADDR_ROWS, value);
+      if (value != 32'h25)
+        fail($sformatf("ROWS reads 0x%x after writes to unmapped addresses, expected 0x25", value));
+      read_status(status);
+      if (status[ST_BUSY])
+        fail($sformatf("a write of 1 to an unmapped address started a job (STATUS 0x%x)", status));
       held_read(ADDR_ID, 6, ID_VALUE, acks);
       if (acks != 3)
         fail($sformatf("a read request held for 6 reg_clk cycles was acknowledged %0d times, expected 3", acks));
