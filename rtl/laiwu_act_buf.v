@@ -39,7 +39,7 @@ module laiwu_act_buf (
   input  wire [3:0]  builder_word,
   output wire [31:0] builder_data,
 
-  // outlier read port, registered
+  // outlier read port, answered two cycles later
   input  wire        outlier_odd,
   input  wire [5:0]  outlier_col,
   output reg  [7:0]  outlier_act,
@@ -163,8 +163,13 @@ module laiwu_act_buf (
   // read ports
   assign builder_data = vectors[{builder_odd, builder_word, 5'd0} +: 32];
 
+  // The outlier unit sits at the far end of the strip, so its column is
+  // registered here before it selects one of 128 bytes.
+  reg [6:0] outlier_select;
+
   always @(posedge clk) begin
-    outlier_act <= vectors[{outlier_odd, outlier_col, 3'd0} +: 8];
+    outlier_select <= {outlier_odd, outlier_col};
+    outlier_act <= vectors[{outlier_select, 3'd0} +: 8];
   end
 
 endmodule

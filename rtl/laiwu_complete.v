@@ -32,16 +32,20 @@ module laiwu_complete #(
   reg [9:0]       rows_left;
   reg [15:0]      chunk;
   reg [19:0]      head_sum;
+  reg [LANES-1:0] done_seen;
+  reg [LANES-1:0] take_before;
 
   wire [10:0] last_row = job_rows - 11'd1;
   wire [15:0] last_chunk = job_chunks - 16'd1;
   wire        final_row = (rows_left == 10'd0);
-  wire        head_done = |(lane_done & lane_ring);
+  wire        head_done = |(done_seen & lane_ring);
 
-  // The lane's done flag lags a take by two cycles, so a lane taken in the
-  // previous cycle is skipped. This happens only at a chunk boundary with
-  // (R - 1) mod LANES = 0, where one lane holds both rows.
-  wire        head_taken = |(lane_take & lane_ring);
+  // The done flags come from lanes all along the strip, so they are
+  // registered here and lag a take by three cycles. A lane taken in either of
+  // the two previous cycles is skipped. That happens only at a chunk boundary
+  // where (R - 1) or (R - 2) mod LANES is 0. The sum is read live, because a
+  // done row's sum holds until the row is taken.
+  wire        head_taken = |((lane_take | take_before) & lane_ring);
 
   wire        advance = head_done & ~head_taken & (~row_valid | row_ready);
   wire        output_clk;
@@ -84,13 +88,24 @@ module laiwu_complete #(
     end
   end
 
+  // done flags
+  always @(posedge clk) begin
+    if (reset) begin
+      done_seen <= {LANES{1'b0}};
+    end else begin
+      done_seen <= lane_done;
+    end
+  end
+
   // take and output handshake
   always @(posedge clk) begin
     if (reset) begin
       lane_take <= {LANES{1'b0}};
+      take_before <= {LANES{1'b0}};
       row_valid <= 1'b0;
     end else begin
       lane_take <= advance ? lane_ring : {LANES{1'b0}};
+      take_before <= lane_take;
       if (advance) begin
         row_valid <= 1'b1;
       end else if (row_ready) begin

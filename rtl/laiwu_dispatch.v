@@ -34,21 +34,31 @@ module laiwu_dispatch #(
   reg [15:0]      chunk;
   reg             chunk_open;
   reg [7:0]       row_banks;
+  reg [LANES-1:0] lane_free_seen;
 
   integer k;
 
   wire [10:0] last_row = job_rows - 11'd1;
   wire        final_row = (rows_left == 10'd0);
-  wire        lane_ready = |(lane_free & lane_ring);
+  wire        lane_ready = |(lane_free_seen & lane_ring);
   wire        accept;
 
   assign row_ready = chunk_open & lane_ready;
   assign accept = row_valid & row_ready;
 
+  // The free flags come from lanes all along the strip, so they are
+  // registered here, and row_ready then depends on local flops only. A
+  // registered flag lags a load by three cycles, so the lane being loaded is
+  // marked busy for one more cycle. The cycle right after a transfer never
+  // targets the same lane, because the next row goes to the next lane and the
+  // chunk gate closes after a chunk's last row.
+  always @(posedge clk) begin
+    lane_free_seen <= lane_free & ~load_lane;
+  end
+
   // chunk gate
-  // The cycle after a chunk's last row is closed. The gate then sees the new
-  // chunk number, and the lane free flags, which lag a load by two cycles,
-  // are current again. Within a chunk consecutive rows go to different lanes.
+  // The cycle after a chunk's last row is closed, so the gate then sees the
+  // new chunk number.
   always @(posedge clk) begin
     if (reset) begin
       chunk_open <= 1'b0;

@@ -436,6 +436,33 @@ module laiwu_gemv #(
     .row_last_chunk  (complete_last_chunk)
   );
 
+  // The outlier unit's ready depends on the head triple and the job state,
+  // and u_complete turns it into its take decision for the lanes. A two-entry
+  // buffer between them gives u_complete a registered ready. Both of its sides
+  // are core logic, so its ready clears with reset.
+  wire        outlier_row_valid;
+  wire        outlier_row_ready;
+  wire [9:0]  outlier_row_index;
+  wire [31:0] outlier_row_sum;
+  wire        outlier_row_chunk_last;
+  wire        outlier_row_chunk_odd;
+  wire        outlier_row_first_chunk;
+  wire        outlier_row_last_chunk;
+
+  laiwu_skid #(
+    .WIDTH (46)
+  ) u_complete_out (
+    .clk         (clk),
+    .reset       (reset),
+    .reset_early (reset),
+    .s_valid     (complete_valid),
+    .s_ready     (complete_ready),
+    .s_data      ({complete_chunk_odd, complete_last_chunk, complete_first_chunk, complete_chunk_last, complete_index, complete_sum}),
+    .m_valid     (outlier_row_valid),
+    .m_ready     (outlier_row_ready),
+    .m_data      ({outlier_row_chunk_odd, outlier_row_last_chunk, outlier_row_first_chunk, outlier_row_chunk_last, outlier_row_index, outlier_row_sum})
+  );
+
   // outlier unit
   wire        sum_valid;
   wire [9:0]  sum_index;
@@ -450,14 +477,14 @@ module laiwu_gemv #(
     .scan_en           (scan_en),
     .job_start         (job_start),
     .job_active        (job_active),
-    .row_valid         (complete_valid),
-    .row_ready         (complete_ready),
-    .row_index         (complete_index),
-    .row_sum           (complete_sum),
-    .row_chunk_last    (complete_chunk_last),
-    .row_chunk_odd     (complete_chunk_odd),
-    .row_first_chunk   (complete_first_chunk),
-    .row_last_chunk    (complete_last_chunk),
+    .row_valid         (outlier_row_valid),
+    .row_ready         (outlier_row_ready),
+    .row_index         (outlier_row_index),
+    .row_sum           (outlier_row_sum),
+    .row_chunk_last    (outlier_row_chunk_last),
+    .row_chunk_odd     (outlier_row_chunk_odd),
+    .row_first_chunk   (outlier_row_first_chunk),
+    .row_last_chunk    (outlier_row_last_chunk),
     .beat_valid        (outlier_beat_valid),
     .beat_ready        (outlier_beat_ready),
     .beat_data         (outlier_beat_data),

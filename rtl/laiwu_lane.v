@@ -113,7 +113,12 @@ module laiwu_lane #(
   wire        x4_loss = x4_valid & ~entry_valid;
   wire [15:0] loss_index = {15'd0, x4_loss} << x4_k;
   wire [7:0]  loss_bank = {7'd0, x4_loss} << x4_bank;
-  wire [19:0] entry_sum = (x4_slot ? sum1 : sum0) + {{4{entry[15]}}, entry};
+
+  // One adder per slot keeps x4_slot, which fans out across the lane, off the
+  // add. The clock gates pick the slot that takes the entry.
+  wire [19:0] entry_wide = {{4{entry[15]}}, entry};
+  wire [19:0] entry_sum0 = sum0 + entry_wide;
+  wire [19:0] entry_sum1 = sum1 + entry_wide;
 
   // clock gates
   laiwu_clock_gate u_lane_gate (
@@ -282,11 +287,11 @@ module laiwu_lane #(
 
   // running sums, cleared by the load
   always @(posedge sum0_clk) begin
-    sum0 <= entry_sum & {20{~load0}};
+    sum0 <= entry_sum0 & {20{~load0}};
   end
 
   always @(posedge sum1_clk) begin
-    sum1 <= entry_sum & {20{~load1}};
+    sum1 <= entry_sum1 & {20{~load1}};
   end
 
   always @(posedge slot0_clk) begin

@@ -3,9 +3,9 @@
 // empty or backward one is dropped, and a later one (or the chunk's TLAST)
 // releases the row. At most one product is applied a cycle, the low triple's
 // before the high one's, so the activation buffer needs a single read port.
-// Each applied product or release becomes an operation that fetches a[col],
-// multiplies in two stages and adds into the row sum, so rows leave in order
-// at up to one a cycle.
+// Each applied product or release becomes an operation that fetches a[col]
+// in two cycles, forms two partial products and adds both into the row sum, so
+// rows leave in order at up to one a cycle.
 module laiwu_outlier (
   input  wire        clk,
   input  wire        reset,
@@ -31,7 +31,7 @@ module laiwu_outlier (
   input  wire [63:0] beat_data,
   input  wire        beat_last,
 
-  // activation read, answered by u_act_buf one cycle later
+  // activation read, answered by u_act_buf two cycles later
   output wire        act_odd,
   output wire [5:0]  act_col,
   input  wire [7:0]  act_value,
@@ -169,7 +169,9 @@ module laiwu_outlier (
   assign act_odd = row_chunk_odd;
   assign act_col = low_done_q ? column1 : column0;
 
-  // operation pipeline (fetch, partial products, product, add)
+  // operation pipeline (fetch, fetch, partial products, add)
+  // The activation buffer is at the other end of the strip and takes two
+  // cycles to answer, so both partial products go straight into the row sum.
   reg s1_valid_q;
   reg s2_valid_q;
   reg s3_valid_q;
@@ -218,14 +220,14 @@ module laiwu_outlier (
   reg [1:0]  s4_flags_q;
   reg [15:0] s1_value_q;
   reg [15:0] s2_value_q;
-  reg signed [7:0]  s2_activation_q;
-  reg signed [16:0] s3_low_q;
-  reg signed [15:0] s3_high_q;
-  reg signed [23:0] s4_product_q;
+  reg [15:0] s3_value_q;
+  reg signed [7:0]  s3_activation_q;
+  reg signed [16:0] s4_low_q;
+  reg signed [15:0] s4_high_q;
 
   // product split by value byte, low byte unsigned
-  wire signed [8:0] value_low = {1'b0, s2_value_q[7:0]};
-  wire signed [7:0] value_high = s2_value_q[15:8];
+  wire signed [8:0] value_low = {1'b0, s3_value_q[7:0]};
+  wire signed [7:0] value_high = s3_value_q[15:8];
 
   always @(posedge pipe_clk) begin
     s1_row_q <= {row_chunk_odd, row_last_chunk, row_first_chunk, row_chunk_last, row_index, row_sum};
@@ -241,24 +243,25 @@ module laiwu_outlier (
     s2_row_q <= s1_row_q;
     s2_flags_q <= s1_flags_q;
     s2_value_q <= s1_value_q;
-    s2_activation_q <= act_value;
 
     s3_row_q <= s2_row_q;
     s3_flags_q <= s2_flags_q;
-    s3_low_q <= value_low * s2_activation_q;
-    s3_high_q <= value_high * s2_activation_q;
+    s3_value_q <= s2_value_q;
+    s3_activation_q <= act_value;
 
     s4_row_q <= s3_row_q;
     s4_flags_q <= s3_flags_q;
-    s4_product_q <= {s3_high_q, 8'd0} + {{7{s3_low_q[16]}}, s3_low_q};
+    s4_low_q <= value_low * s3_activation_q;
+    s4_high_q <= value_high * s3_activation_q;
   end
 
   // row sum, 32-bit wrap
   wire [31:0] s4_base = s4_flags_q[0] ? s4_row_q[31:0] : out_sum;
-  wire [31:0] s4_product = {{8{s4_product_q[23]}}, s4_product_q};
+  wire [31:0] s4_high = {{8{s4_high_q[15]}}, s4_high_q, 8'd0};
+  wire [31:0] s4_low = {{15{s4_low_q[16]}}, s4_low_q};
 
   always @(posedge sum_clk) begin
-    out_sum <= s4_base + s4_product;
+    out_sum <= s4_base + s4_high + s4_low;
     out_index <= s4_row_q[41:32];
     out_chunk_last <= s4_row_q[42];
     out_first_chunk <= s4_row_q[43];
