@@ -1,0 +1,59 @@
+# Physical flow of laiwu_gemv through ORFS, synthesis to placement (FLOW_WORK=DIR for another folder)
+
+FLOW_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
+FLOW_HOME ?= /opt/orfs/flow
+FLOW_WORK ?= build/flow
+FLOW_CORES = 8
+
+# The platform sets its own list, so ours goes on the command line. DFFHQx4
+# has no scan twin, so every flop must map to DFFHQN. The scan flops stay
+# usable, so that repair can size them once they replace the plain ones.
+FLOW_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* ICG* DFFHQx4_ASAP7*
+
+FLOW_MAKE = $(MAKE) -C $(FLOW_HOME) \
+	DESIGN_CONFIG=$(FLOW_ROOT)/flow/config.mk \
+	WORK_HOME=$(abspath $(FLOW_WORK)) \
+	NUM_CORES=$(FLOW_CORES) \
+	DONT_USE_CELLS='$(FLOW_DONT_USE)'
+
+FLOW_RESULTS = $(abspath $(FLOW_WORK))/results/asap7/laiwu_gemv/base
+FLOW_LOGS = $(abspath $(FLOW_WORK))/logs/asap7/laiwu_gemv/base
+FLOW_SLOW_LIBS = $(shell $(FLOW_MAKE) -s print-SLOW_LIB_FILES | sed -n 's/^SLOW_LIB_FILES: //p')
+FLOW_OPENROAD = openroad -exit -no_init -threads $(FLOW_CORES)
+
+.PHONY: flow-synth flow-floorplan place floorcheck floorcheck-case flow-gate flow-clean
+
+# Stages
+flow-synth:
+	$(FLOW_MAKE) synth
+
+flow-floorplan:
+	$(FLOW_MAKE) floorplan
+
+# Placement fails on a constraint that matched nothing, and on what the gate finds
+place:
+	$(FLOW_MAKE) place
+	! grep -H '\[WARNING STA-0' $(FLOW_LOGS)/*.log || { echo "FAIL  constraints above matched nothing"; exit 1; }
+	$(MAKE) -f $(FLOW_ROOT)/flow/flow.mk flow-gate FLOW_WORK=$(FLOW_WORK)
+
+# Floorplan and scan targets on the placed design
+floorcheck:
+	cd $(FLOW_ROOT) && FLOOR_RESULTS=$(FLOW_RESULTS) FLOOR_CONFIG=flow/config.mk \
+		$(FLOW_OPENROAD) scripts/check_floorplan.tcl
+
+# The check must refuse a config that lets signals onto M8
+floorcheck-case:
+	cd $(FLOW_ROOT) && if FLOOR_RESULTS=$(FLOW_RESULTS) FLOOR_CONFIG=tests/cases/floorplan_signals_on_m8.mk \
+		$(FLOW_OPENROAD) scripts/check_floorplan.tcl > $(FLOW_LOGS)/floorcheck_case.log 2>&1; then \
+		echo "FAIL  check_floorplan passed tests/cases/floorplan_signals_on_m8.mk"; exit 1; fi
+	grep "^FAIL  signals stop at M7" $(FLOW_LOGS)/floorcheck_case.log
+
+# Constraints, placement and supplies, in both modes
+flow-gate:
+	cd $(FLOW_ROOT) && for sdc in constraints/laiwu_gemv_func.sdc constraints/laiwu_gemv_shift.sdc; do \
+		GATE_DB=$(FLOW_RESULTS)/3_place.odb GATE_SDC=$$sdc GATE_LIBS="$(FLOW_SLOW_LIBS)" \
+			$(FLOW_OPENROAD) scripts/flow_gate.tcl || exit 1; \
+	done
+
+flow-clean:
+	rm -rf $(abspath $(FLOW_WORK))

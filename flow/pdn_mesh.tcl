@@ -1,0 +1,34 @@
+# Power grid, second pass: M8 straps, SRAM grids and the M8 to M9 vias
+
+# In one pass with the rails, pdngen takes every rail between two M8 straps
+# for an unconnected channel (PDN-0179), although the M9 stacks reach it. So
+# the M8 straps and the SRAM grids get a pass of their own.
+pdngen -reset
+set_voltage_domain -name CORE -power VDD -ground VSS
+
+# M8 straps lie on rails of their own supply and are narrow enough to keep
+# clear of the other supply's stacks one row away. VDD rails are at odd
+# multiples of the row height above the core's edge.
+define_pdn_grid -name straps -voltage_domains CORE
+add_pdn_stripe -grid straps -layer M8 -width 0.2 -spacing 0.61 -pitch 1.62 -offset 1.35 -starts_with POWER
+
+# Each SRAM's supply pins are M4 stripes across the macro. M5 stripes take
+# them up to the M8 straps, which pass over the macro.
+define_pdn_grid -name sram -macro -cells {fakeram7_256x32 fakeram7_64x256 fakeram_256x128} \
+  -voltage_domains CORE -halo {1.08 1.08 1.08 1.08}
+add_pdn_stripe -grid sram -layer M5 -width 0.12 -spacing 1.0 -pitch 2.5 -offset 1.5
+add_pdn_connect -grid sram -layers {M4 M5}
+add_pdn_connect -grid sram -layers {M5 M8} -cut_pitch {0.078 0.078}
+
+# The straps end at the core's edges, not at their last via
+pdngen -skip_trim
+
+pdngen -reset
+define_pdn_grid -name mesh -existing
+add_pdn_connect -grid mesh -layers {M8 M9} -cut_pitch {0.114 0.114}
+pdngen
+
+# Every rail, strap and supply pin must reach the grid
+foreach net {VDD VSS} {
+  check_power_grid -net $net -floorplanning -error_file $::env(REPORTS_DIR)/grid_$net.rpt
+}
