@@ -76,3 +76,11 @@ fails = "bench"
 [[fault]]
 patch = "tests/faults/r2_3_start_stale.patch"
 fails = "bench"
+
+[[fault]]
+patch = "tests/faults/f1_vector_reuse.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/dr4_gate_reset.patch"
+fails = "bench"

@@ -175,10 +175,15 @@ module laiwu_gemv_tb;
   bit reg_in_reset = 1'b0;
   bit reg_seen_reset = 1'b0;
 
+  // the case of a run that a mismatch belongs to, printed with it
+  string case_name = "";
+
   function automatic void fail(string message);
+    string where;
     error_count++;
+    where = (case_name == "") ? test_name : {test_name, " (", case_name, ")"};
     if (error_count <= 60)
-      $display("MISMATCH %s at %0.3f ns (clk cycle %0d): %s", test_name, $realtime, cycle, message);
+      $display("MISMATCH %s at %0.3f ns (clk cycle %0d): %s", where, $realtime, cycle, message);
     if (error_count == 60)
       $display("MISMATCH %s: further mismatches are counted but not printed", test_name);
   endfunction
@@ -926,21 +931,35 @@ module laiwu_gemv_tb;
     endtask
 
     // job control
-    task enqueue_job(Job job);
+
+    // Queues a job's beats. Activation and codebook beats from act_held_from
+    // on, and with outliers_held all outlier beats, stay back for release_held.
+    task enqueue_job(Job job, input int act_held_from = -1, input bit outliers_held = 1'b0);
       foreach (job.index_beats[n])
         index_queue.push_back(job.index_beats[n]);
       foreach (job.act_beats[n]) begin
-        act_queue.push_back(job.act_beats[n]);
+        if (act_held_from < 0 || n < act_held_from)
+          act_queue.push_back(job.act_beats[n]);
         if (job.act_beats[n][65:64] == 2'b00)
           act_vector_enqueued++;
       end
-      foreach (job.outlier_beats[n])
-        outlier_queue.push_back(job.outlier_beats[n]);
+      if (!outliers_held)
+        foreach (job.outlier_beats[n])
+          outlier_queue.push_back(job.outlier_beats[n]);
       index_enqueued += longint'(job.index_beats.size());
       outlier_enqueued += longint'(job.outlier_beats.size());
       job.index_mark = index_enqueued;
       job.act_vector_mark = act_vector_enqueued;
       job.outlier_mark = outlier_enqueued;
+    endtask
+
+    task release_held(Job job, input int act_held_from, input bit outliers_held);
+      if (act_held_from >= 0)
+        for (int n = act_held_from; n < job.act_beats.size(); n++)
+          act_queue.push_back(job.act_beats[n]);
+      if (outliers_held)
+        foreach (job.outlier_beats[n])
+          outlier_queue.push_back(job.outlier_beats[n]);
     endtask
 
     task write_config(Job job);
@@ -1482,11 +1501,69 @@ module laiwu_gemv_tb;
       return job;
     endfunction
 
+    // Vector 1 is held back until chunk 0 is complete, so table 0 stays in the
+    // banks after row 0 of chunk 0 has left its lane. Row 0 of chunk 2 has the
+    // same parity and must not be dispatched before table 1 is complete.
+    task held_vector_case();
+      Job job;
+      logic [31:0] status;
+      logic [31:0] value;
+      longint vectors_before;
+      longint limit;
+      case_name = "R=1 K=3, vector 1 held until chunk 0 is complete";
+      job = last_row_job(1, 3, 0);
+      wait_idle(status);
+      vectors_before = act_vector_taken;
+      enqueue_job(job, 8);
+      start_job(job);
+      limit = cycle + 4000;
+      value = 0;
+      while (value == 0 && cycle < limit)
+        reg_read(ADDR_CHUNKS_DONE, value);
+      if (value != 1)
+        abort_run($sformatf("CHUNKS_DONE reads %0d with only vector 0 offered, expected 1", value));
+      if (act_vector_taken - vectors_before != 8)
+        fail($sformatf("%0d activation beats taken with only vector 0 offered", act_vector_taken - vectors_before));
+      $display("chunks: vector 1 offered %0.0f cycles after START, once chunk 0 was complete",
+               ($realtime - job.start_ns) / period_ns);
+      release_held(job, 8, 1'b0);
+      finish_job(job);
+      case_name = "";
+    endtask
+
+    // Chunk 0's outlier list is held back while the vectors of chunks 1 and 2
+    // are offered at once. Buffer 0 then still holds vector 0 after table 1 is
+    // complete, and table 2 must wait for vector 2 itself.
+    task held_outlier_case(input int rows, input int hold_cycles);
+      Job job;
+      logic [31:0] status;
+      longint vectors_before;
+      case_name = $sformatf("R=%0d K=3, outlier list of chunk 0 held for %0d cycles", rows, hold_cycles);
+      job = last_row_job(rows, 3, rows % 2);
+      wait_idle(status);
+      vectors_before = act_vector_taken;
+      enqueue_job(job, -1, 1'b1);
+      start_job(job);
+      repeat (hold_cycles)
+        @(posedge clk);
+
+      // vectors 0 and 1 are in, and at most two beats of vector 2 wait in the port register
+      if (act_vector_taken - vectors_before < 16 || act_vector_taken - vectors_before > 18)
+        fail($sformatf("%0d activation beats taken while chunk 0's outlier list was held, expected 16 to 18",
+                       act_vector_taken - vectors_before));
+      release_held(job, -1, 1'b1);
+      finish_job(job);
+      case_name = "";
+    endtask
+
     // +test=chunks
     task test_chunks();
       codebook_t content;
       load_both_codebooks();
       set_stalls(0, 0, 0, 0);
+      held_vector_case();
+      held_outlier_case(1, 1400);
+      held_outlier_case(4, 1400);
       run_job(last_row_job(4, 4, 0));
       run_job(last_row_job(16, 3, 1));
       run_job(last_row_job(1, 3, 0));
@@ -1918,6 +1995,20 @@ module laiwu_gemv_tb;
                status_crossing ? "after a job's last result beat" : $sformatf("around a START (the job ran in %0d)", sweep_jobs_ran));
     endtask
 
+    // Once STALE has cleared after rst_n alone, BUSY, DONE and both counters read 0.
+    task check_cleared_by_core_reset();
+      logic [31:0] value;
+      reg_read(ADDR_STATUS, value);
+      if (value != 0)
+        fail($sformatf("STATUS reads 0x%x once STALE cleared after rst_n alone, expected 0 (BUSY and DONE clear)", value));
+      reg_read(ADDR_CHUNKS_DONE, value);
+      if (value != 0)
+        fail($sformatf("CHUNKS_DONE reads %0d once STALE cleared after rst_n alone, expected 0", value));
+      reg_read(ADDR_CHUNK_CYCLES, value);
+      if (value != 0)
+        fail($sformatf("CHUNK_CYCLES reads %0d once STALE cleared after rst_n alone, expected 0", value));
+    endtask
+
     // +test=reset_core
     task test_reset_core();
       Job job;
@@ -2007,9 +2098,43 @@ module laiwu_gemv_tb;
         wait_settled(status, settled_ns);
         if (status[ST_BUSY])
           fail($sformatf("BUSY after rst_n alone while idle (STATUS 0x%x)", status));
+        check_cleared_by_core_reset();
         check_errors();
         run_job_offered(random_job(random_range(5, 40), 2, n % 2, 10));
       end
+
+      // rst_n alone after a completed job, with every gated flop idle
+      case_name = "rst_n alone after a job of R=20 K=3";
+      run_job(random_job(20, 3, 0, 10));
+      core_reset_pulse();
+      wait_settled(status, settled_ns);
+      check_cleared_by_core_reset();
+      check_errors();
+
+      // START while STALE after rst_n alone, with ROWS and CHUNKS written before the reset
+      case_name = "START while STALE after rst_n alone";
+      job = random_job(20, 3, 1, 10);
+      write_config(job);
+      core_reset_pulse();
+
+      // CORE_RESET falls by the fourth reg_clk edge after rst_n rises and the
+      // core's first status comes much later, so a START seen at the fifth edge
+      // meets STALE alone.
+      repeat (4)
+        @(posedge reg_clk);
+      reg_write(ADDR_CONTROL, 32'h1);
+      reg_read(ADDR_ERROR, value);
+      if (value != (1 << ERR_START_BUSY))
+        fail($sformatf("ERROR reads 0x%03x after a START while STALE, expected START_BUSY alone (0x001)", value));
+      expected_errors = value;
+      check_errors();
+      offer_while_idle(job, 1500);
+      reg_read(ADDR_CHUNKS_DONE, value);
+      if (value != 0)
+        fail($sformatf("CHUNKS_DONE reads %0d after a START refused while STALE, expected 0", value));
+      start_job(job);
+      finish_job(job);
+      case_name = "";
 
       // a long reset: CORE_RESET, STALE and BUSY shown, START refused
       reg_write(ADDR_ROWS, 10);
@@ -2053,6 +2178,9 @@ module laiwu_gemv_tb;
       Job job;
       logic [31:0] status;
       logic [31:0] value;
+      logic [31:0] cycles_before;
+      logic [31:0] reset_value;
+      logic [15:0] address;
       real settled_ns;
       real release_ns;
 
@@ -2169,6 +2297,41 @@ module laiwu_gemv_tb;
         check_errors();
         run_job_offered(random_job(random_range(5, 40), 2, n % 2, 10));
       end
+
+      // reg_rst_n alone after a completed job. A read raised in the first
+      // reg_clk cycle after the pin rises is taken while the register side
+      // still masks status messages, so it sees the reset values, and the
+      // core's values come back with its status.
+      case_name = "reg_rst_n alone after a job of R=20 K=3";
+      run_job(random_job(20, 3, 0, 10));
+      reg_read(ADDR_CHUNK_CYCLES, cycles_before);
+      for (int n = 0; n < 3; n++) begin
+        address = (n == 0) ? ADDR_STATUS : (n == 1) ? ADDR_CHUNKS_DONE : ADDR_CHUNK_CYCLES;
+        reset_value = (n == 0) ? ((1 << ST_STALE) | (1 << ST_BUSY)) : 0;
+        reg_reset_assert();
+        #(RESET_MIN_NS);
+        fork
+          reg_reset_release();
+          begin
+            wait (reg_rst_n);
+            reg_read(address, value);
+          end
+        join
+        if (value != reset_value)
+          fail($sformatf("register 0x%02x read in the first reg_clk cycle after reg_rst_n reads 0x%x, expected 0x%x",
+                         address, value, reset_value));
+        wait_settled(status, settled_ns);
+        if (status != (1 << ST_DONE))
+          fail($sformatf("STATUS reads 0x%x once STALE cleared, expected DONE alone (0x2)", status));
+        reg_read(ADDR_CHUNKS_DONE, value);
+        if (value != 3)
+          fail($sformatf("CHUNKS_DONE reads %0d once STALE cleared, expected 3", value));
+        reg_read(ADDR_CHUNK_CYCLES, value);
+        if (value != cycles_before)
+          fail($sformatf("CHUNK_CYCLES reads %0d once STALE cleared, expected %0d as before the reset", value, cycles_before));
+        check_errors();
+      end
+      case_name = "";
 
       // reg_rst_n alone swept over a START crossing and a status crossing
       sweep(RESET_REG, 34, -27.0, 1.7, 1'b0);
