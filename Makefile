@@ -2,29 +2,36 @@
 
 SHELL := /bin/bash
 CONFIG := signoff/laiwu_gemv.toml
-THREADS ?= 8
+FLOW_WORK ?= build/flow
+PLACED = $(FLOW_WORK)/results/asap7/laiwu_gemv/base/3_place.odb
 
-.PHONY: all ci bench sim fourstate model refmodel place early floorcheck signoff clean
+.PHONY: all ci functional refmodel fourstate early model model-expect-fail clean
 
 all: ci
 
-# CI: functional checks, placement, early sign-off and floorplan check
-ci: bench refmodel fourstate place early floorcheck
+# Landing checks: function, reference model, four-state reset check, the flow
+# through placement with its gates, early sign-off and the floorplan check
+ci: functional refmodel fourstate place floorcheck floorcheck-case early
 
-bench:
-	signoff run $(CONFIG) --only lock,design,bench
-
-sim:
-	scripts/sim.sh $(TEST)
-
-fourstate:
-	scripts/fourstate.sh
+functional:
+	signoff run $(CONFIG) --only lock,design,bench,mutants,coverage --out build/signoff/functional -j 4
 
 refmodel:
 	python3 -m unittest discover -s model -p 'test_*.py'
 
+fourstate:
+	scripts/fourstate.sh
+
+early:
+	signoff run $(CONFIG) --early $(PLACED) --out build/signoff/early
+
+# Murphi models, outside CI
 model:
+	command -v rumur >/dev/null || { apt-get update && apt-get install -y rumur; }
 	$(MAKE) -C model
+
+model-expect-fail:
+	$(MAKE) -C model expect-fail
 
 include flow/flow.mk
 
