@@ -11,20 +11,28 @@ protocol model, which checked the lookup protocol before the lane and crossbar
 RTL was written (the specification, Protocol model). Its finding F2 is the
 case of R2-1, and F3 confirms the fix of DR-1.
 
-The last column names the test or run planned to cover each case. Bench runs
-are named by their plusarg (``+test=...``), the Murphi models run with
-``make model``, and timing and cell counts are taken from the run records in
-``runs/``.
+The fifth column names the test or run that covers each case, and the last
+says whether it has been run. Bench runs are named by their plusarg
+(``+test=...``), the Murphi models run with ``make model``, and timing and
+cell counts are taken from the run records in ``runs/``.
+
+Thirteen fixes can be taken out by a patch in ``tests/faults/``, named in
+the last column. Each patch is a ``[[fault]]`` of ``signoff/laiwu_gemv.toml``
+and must make the bench fail, and ``signoff run signoff/laiwu_gemv.toml
+--only faults`` passed 13 of 13. Timing figures so far come from the trial
+placement (run P2), with placement parasitics and ideal clocks. Nothing has
+been routed yet.
 
 .. list-table::
    :header-rows: 1
-   :widths: 7 33 9 27 24
+   :widths: 6 27 8 22 20 17
 
    * - Id
      - Failing case
      - Severity
      - Fix
      - Covered by
+     - Status
    * - DR-1
      - At a chunk boundary, lane 0 has finished requesting row 1008 of chunk
        c while row 1023 is still looking up, and its younger slot already
@@ -37,6 +45,7 @@ are named by their plusarg (``+test=...``), the Murphi models run with
      - ``+test=chunks`` (R = 1, 4, 16, K of 3 or more), ``+test=workload``
        (R = 1,024), ``make model`` (lane-pipeline model, which fails without
        the parity check)
+     - Run and passing. Fault ``dr1_slot_parity``.
    * - DR-2
      - After an odd number of STARTs, ``rst_n`` alone clears the core's
        last-seen START toggle, and the core starts a job nobody asked for.
@@ -50,6 +59,7 @@ are named by their plusarg (``+test=...``), the Murphi models run with
      - ``+test=reset_core``, ``+test=reset_reg``, ``+test=reset_both``
        (even and odd START counts, reset edge swept over each cycle of a
        crossing)
+     - Run and passing. Fault ``dr2_reset_mask``.
    * - DR-3
      - Chunk c+2's activations overwrite chunk c's vector two cycles after
        chunk c's last bank read, while row 1023 of chunk c, with a triple at
@@ -60,6 +70,7 @@ are named by their plusarg (``+test=...``), the Murphi models run with
        outlier unit. Activation beats wait until then.
      - ``+test=chunks`` (outliers on the last rows, activations streamed
        ahead), ``+test=workload``
+     - Run and passing. Fault ``dr3_vector_free``.
    * - DR-4
      - A lane's clock gate is closed while it waits with two rows. A core
        reset does not open the gate, so the lane keeps stale valid slots,
@@ -68,7 +79,10 @@ are named by their plusarg (``+test=...``), the Murphi models run with
      - Every clock-gate enable includes the synchronized reset, and the test
        enable is ``scan_en``.
      - ``+test=reset_core`` (lanes stalled by back-pressure, then a full
-       job), on the RTL and the netlists
+       job) and ``+test=reset_reg``, both reading the counters and STATUS
+       after a reset of one side alone. Later also on the netlists.
+     - Run and passing on the RTL. Fault ``dr4_gate_reset``. Netlist runs not
+       yet made.
    * - DR-5
      - A codebook load into the slot in use arrives between activation
        vectors. Writing it mixes old and new centroids in later rebuilds,
@@ -79,6 +93,7 @@ are named by their plusarg (``+test=...``), the Murphi models run with
        and reserved TUSER values, are accepted, dropped and flagged in a
        sticky error bit.
      - ``+test=errors``
+     - Run and passing. Fault ``dr5_active_slot_load``.
    * - DR-6
      - The bank address pins take both the lookup address and the builder's
        write, whose hold buffers (about 110 ps at SS) would sit on the
@@ -89,13 +104,16 @@ are named by their plusarg (``+test=...``), the Murphi models run with
        registered beside the bank, with its hold delay ahead of the
        read/write select. Bank clock pins may take late useful skew out of
        M3.
-     - Placed-and-routed timing of ``u_xbar`` paths in the run records
+     - Setup timing of the ``u_xbar`` paths in the run records, at
+       placement and after routing
+     - -0.3 ps at placement (run P2). Routed figure still open.
    * - DR-7
      - With a read-modify-write for every chunk, job B's sums include job
        A's totals when the two run back to back.
      - low
      - Chunk 0 of a job writes its sums without reading.
      - ``+test=small`` (two jobs back to back)
+     - Run and passing. Fault ``dr7_chunk0_read``.
    * - DR-8
      - Every 32-bit pattern is a valid triple, so the unused half of a last
        beat, or a chunk without outliers, cannot be sent.
@@ -105,6 +123,7 @@ are named by their plusarg (``+test=...``), the Murphi models run with
        one beat of two empty triples.
      - ``+test=workload`` (odd counts), ``+test=model_case`` (a chunk
        without outliers), ``+test=errors`` (rows going backwards)
+     - Run and passing. Fault ``dr8_empty_triples``.
    * - DR-9
      - ``tready`` and ``reg_ack`` stay high until the synchronized reset
        clears the logic, so a beat or access taken on that edge is lost.
@@ -112,6 +131,7 @@ are named by their plusarg (``+test=...``), the Murphi models run with
      - Ready and acknowledge flops clear one cycle ahead of the logic.
      - ``+test=reset_core``, ``+test=reset_reg``, ``+test=reset_both``
        (resets in each cycle of a transfer and of an access)
+     - Run and passing. Fault ``dr9_ready_early``.
    * - DR-10
      - With the codebook macro under the ``act_`` pins, the skid register
        sits 40 to 50 um away, and 833 - 415 - 25 ps leaves about 130 ps
@@ -120,7 +140,11 @@ are named by their plusarg (``+test=...``), the Murphi models run with
      - ``act_`` pins over standard cells with their registers beneath, the
        codebook store against the south edge, insertion at the port
        registers held to about 200 ps.
-     - Routed port timing per interface in the run records
+     - Port timing per interface in the run records, judged after clock
+       tree synthesis, because the insertion delay of the port register
+       comes out of the placement figure
+     - +194.5 ps at placement with ideal clocks (run P2). Figure after clock
+       tree synthesis still open.
    * - DR-11
      - About 3,700 hold buffers on SRAM write-side inputs and 600 clock cells
        were missing from the cell estimate, so 16 lanes would place about
@@ -129,6 +153,8 @@ are named by their plusarg (``+test=...``), the Murphi models run with
      - Hold and clock cells added to the estimate. LANES is chosen on the
        final placed count.
      - Cell counts at synthesis and placement in the run records
+     - 63,982 cells at synthesis and 68,250 placed instances (run P2). Final
+       count after repair, hold and clock cells still open.
    * - R2-1
      - Rows two chunks ahead when R is small. With R = 4 and 16 lanes, lane
        0 finishes its row of chunk c while lane 3 is still looking up. Lane
@@ -140,6 +166,7 @@ are named by their plusarg (``+test=...``), the Murphi models run with
      - ``+test=chunks`` (R = 1, 4, 16), ``make model`` (lane-pipeline model
        with the rule), ``make -C model no-dispatch-rule`` (the case, without
        the rule)
+     - Run and passing. Fault ``r2_1_dispatch_rule``.
    * - R2-2
      - Metastable first reset stage releases ready early. With ready flops
        cleared from the first synchronizer stage, a first stage that goes
@@ -150,9 +177,12 @@ are named by their plusarg (``+test=...``), the Murphi models run with
      - Three-stage synchronizers. Ready and acknowledge flops clear from the
        second stage and the logic from the third, and nothing but the second
        stage loads the first.
-     - ``+test=reset_core``, ``+test=reset_reg``, ``+test=reset_both`` (a
-       transfer offered in the first cycle after each reset, resets at
-       random phases)
+     - The structure of ``laiwu_reset_sync`` (three flops, ready and
+       acknowledge flops from ``stage2``, nothing but ``stage2`` on
+       ``stage1``), and later sign-off's crossings check on the routed
+       netlist. The reset runs check the release order but cannot show
+       metastability.
+     - Structure in place. Crossings check not yet run.
    * - R2-3
      - Status disagrees with the engine after a reset of one side. After
        ``reg_rst_n`` alone the register side reads idle while the core runs,
@@ -164,6 +194,8 @@ are named by their plusarg (``+test=...``), the Murphi models run with
        side reads STALE and BUSY until it arrives, and START is refused
        while BUSY.
      - ``+test=reset_core``, ``+test=reset_reg``, ``+test=reset_both``
+     - Run and passing. Faults ``r2_3_resend``, ``r2_3_stale`` and
+       ``r2_3_start_stale``.
    * - F1
      - Table built from the wrong activations. The rebuild waits only for an
        occupied vector buffer. With R = 1, K = 3 and chunk 0's outlier list
@@ -174,12 +206,11 @@ are named by their plusarg (``+test=...``), the Murphi models run with
      - ``vector_full`` means a complete vector that no rebuild has used yet,
        and the rebuild of chunk c waits for it. That is the same as waiting
        for vector c itself.
-     - ``make model`` (lane-pipeline model with the rule), ``make -C model
-       no-vector-count`` (the case, without it). Bench case still to be
-       added to ``+test=chunks``: R = 1 and 4, K = 3, chunk 0's outlier list
-       held back about 1,200 cycles while rows and activations are offered,
-       all sums checked and ``act_tready`` low for vector 2 until chunk 0's
-       row has left. The present runs pass with the rule removed.
+     - ``+test=chunks`` (R = 1 and 4, K = 3, chunk 0's outlier list held
+       1,400 cycles while rows and activations are offered), ``make model``
+       (lane-pipeline model with the rule), ``make -C model
+       no-vector-count`` (the case, without it)
+     - Run and passing. Fault ``f1_vector_reuse``.
    * - F4
      - Previous job's table read at job start. The banks keep a job's last
        table, and with K odd its parity equals chunk 0's (K = 3 leaves table
@@ -192,6 +223,8 @@ are named by their plusarg (``+test=...``), the Murphi models run with
        ``+test=small`` (jobs after a job with K = 1, rows offered at START).
        With the clear removed, every run but ``+test=workload`` and
        ``+test=model_case`` fails.
+     - Run and passing. The removal was tried by hand and is not in the fault
+       list.
 
 The review also worked through these cases without finding a fault: the table
 mapping against the builder and the lanes, the codebook port duty while a

@@ -176,19 +176,33 @@ timing budget of each interface is given in the specification, Port budgets.
      - 1
      -
      - scan test mode, 0 in functional mode
-   * - ``scan_in``
+   * - ``scan_in[6:0]``
      - in
-     - 8
-     -
-     - scan chain inputs, unread in the RTL
-   * - ``scan_out``
+     - 7
+     - clk
+     - inputs of scan chains 0 to 6
+   * - ``scan_out[6:0]``
      - out
-     - 8
-     -
-     - scan chain outputs, tied to 0 in the RTL
+     - 7
+     - clk
+     - outputs of scan chains 0 to 6
+   * - ``scan_in[7]``
+     - in
+     - 1
+     - reg_clk
+     - input of scan chain 7
+   * - ``scan_out[7]``
+     - out
+     - 1
+     - reg_clk
+     - output of scan chain 7
 
-The scan chains are added by the flow, seven on ``clk`` and one on
-``reg_clk``.
+The scan chains are added by the flow. In the RTL ``scan_in`` is unread and
+``scan_out`` is tied to 0. In the trial placement chains 0 to 6 hold 1,537 or
+1,538 flops each and chain 7 holds 137, and the data inverts at every flop.
+Shifting is done in the shift mode (``scan_en`` and ``scan_mode`` high, both
+clocks at 10 ns), which the specification describes in Clocks, resets and
+modes.
 
 Streams
 =======

@@ -16,12 +16,13 @@ small, flat and replicated. It is hardened in ASAP7 at 1.2 GHz (833 ps) as one
 level, ``laiwu_gemv``, sized for about 50,000 placed cells, with ten SRAM
 macros.
 
-This specification describes the trial netlist. RTL freeze has not been
-declared, and the core outline is fixed only then, so the floorplan figures
-given here are the planned ones. LANES is set to 12 in the trial netlist,
-the lane count that came nearest the cell target after the first synthesis
-(Cells and area). Ports, stream formats and registers are specified in the
-interface document.
+This specification describes the trial netlist and its trial placement. RTL
+freeze has not been declared, and the core outline is fixed only then, so the
+outline given here is the trial one (Floorplan and clocking). LANES is set to
+12 in the trial netlist, the lane count that came nearest the cell target
+after the first synthesis (Cells and area). Ports, stream formats and
+registers are specified in the interface document, and what the top level
+receives in the integration notes.
 
 Function
 ========
@@ -173,13 +174,31 @@ Completion, outliers and accumulation
 -------------------------------------
 
 ``u_complete`` takes finished rows from the lanes in row order and
-sign-extends their sums to 32 bits. ``u_outlier`` holds the first row it has
-not yet released (the current row) and compares the chunk's triples with it.
-It applies the rules of the interface document, Outlier stream, adds
-``value * a[col]`` for each triple of the current row, and releases the row
-when a triple for a later row or the chunk's TLAST arrives. It applies at most
-one product a cycle, the low triple of a beat before the high one, so the
-activation buffer needs only one read port for it.
+sign-extends their sums to 32 bits. The lanes' done flags come from all along
+the strip, so ``u_complete`` registers them before it uses them. A done flag
+then lags a take by three cycles, and a lane taken in either of the two
+previous cycles is skipped. That matters only at a chunk boundary where
+(R - 1) or (R - 2) mod LANES is 0, because lane 0 then holds row R-1 or R-2
+and also row 0 of the next chunk, which is due one or two takes later.
+
+Rows pass from ``u_complete`` to ``u_outlier`` through ``u_complete_out``, a
+two-entry port register like those at the input streams (46 bits: the sum,
+the row number and four chunk flags). The outlier unit's ready depends on the
+head triple and on the job state, and the register keeps that logic out of
+the take decision that ``u_complete`` sends to the lanes.
+
+``u_outlier`` holds the row at the output of ``u_complete_out`` (the current
+row) and compares the chunk's triples with it. It applies the rules of the
+interface document, Outlier stream, adds ``value * a[col]`` for each triple
+of the current row, and releases the row when a triple for a later row or
+the chunk's TLAST arrives. It applies at most one product a cycle, the low
+triple of a beat before the high one, so the activation buffer needs only one
+read port for it. ``u_act_buf`` registers the column before its byte select,
+because the outlier unit sits at the far end of the strip, so the activation
+byte comes back two cycles after the request. The product is formed as two
+partial products, one for each byte of the value, and both are added into the
+row sum together. An operation therefore takes four stages (fetch, fetch,
+partial products, add), and rows leave at up to one a cycle.
 
 When the last row of a chunk leaves ``u_outlier``, the chunk's activation
 buffer is freed. The next chunk's first row leaves no sooner than five cycles
@@ -233,7 +252,8 @@ Core modules take ``clk`` and an active-high synchronous ``reset``.
      - TUSER decode of the activation and codebook stream, two 64-byte
        activation vectors, ``vector_full`` (complete and not yet used by a
        rebuild) to the sequencer, activation bytes to the builder and the
-       outlier unit.
+       outlier unit. The outlier unit's column is registered before the byte
+       select, so its byte comes two cycles after the request.
    * - ``u_codebook``
      - ``laiwu_codebook``
      - Codebook store (64 x 256 macro, two slots of 32 words). Assembles four
@@ -250,11 +270,12 @@ Core modules take ``clk`` and an active-high synchronous ``reset``.
    * - ``u_dispatch``
      - ``laiwu_dispatch``
      - Deals index rows to lanes in rotation under the dispatch rule, checks
-       index TLAST.
+       index TLAST. Registers the lanes' free flags and treats the lane
+       loaded in the previous cycle as busy.
    * - ``u_lane[0..LANES-1]``
      - ``laiwu_lane``
      - Two row slots with pending and in-flight masks, bank choice, request
-       register and two running sums (20 bits).
+       register and two running sums (20 bits), each with its own adder.
    * - ``u_xbar``
      - ``laiwu_xbar``
      - Request gather beside the banks, per-bank round-robin arbiter, merge
@@ -262,7 +283,12 @@ Core modules take ``clk`` and an active-high synchronous ``reset``.
    * - ``u_complete``
      - ``laiwu_complete``
      - Collects finished rows from the lanes in row order and sign-extends
-       the sums to 32 bits.
+       the sums to 32 bits. Registers the lanes' done flags and skips a lane
+       taken in either of the two previous cycles.
+   * - ``u_complete_out``
+     - ``laiwu_skid``
+     - Two-entry port register between completion and the outlier unit, so
+       completion sees a registered ready. Its ready clears with ``reset``.
    * - ``u_outlier``
      - ``laiwu_outlier``
      - Applies the order and range rules to the triples and adds the INT16 x
@@ -329,7 +355,9 @@ index of that bank. These choices change only the timing, never a sum.
    * - X4
      - ``u_xbar`` to the lane
      - The served entry goes back to its lane and is added into the slot's
-       running sum. A lost index returns to pending.
+       running sum. Each slot has its own adder, so the slot select, which
+       fans out across the lane, stays off the add. A lost index returns to
+       pending.
 
 Grant or loss is back at the lane three cycles after the request register is
 loaded. A lost index is pending again from the cycle after X4 and can be
@@ -339,9 +367,11 @@ entry is in the running sum four edges later, at the end of X4. The
 requirement allows five, and the spare cycle is held for timing closure.
 
 In X2 each bank grants its round-robin winner, and the bank's pointer then
-moves to the lane after the winner. A row leaves its lane in the cycle after
-its last entry has been added, once ``u_complete`` takes it in row order, and
-the slot is free for a new row after that.
+moves to the lane after the winner. A row is taken from its lane in row
+order, no sooner than the second cycle after its last entry has been added,
+because ``u_complete`` registers the done flags. The slot is then free for a
+new row, and ``u_dispatch``, which registers the free flags too, can fill it
+a cycle later than it could without the register.
 
 ``u_xbar`` counts lane lookups in ``grant_count``, so a read that serves three
 merged lanes counts three. It takes the count from the registered served
@@ -676,12 +706,19 @@ Floorplan and clocking
 ======================
 
 The outline is set at RTL freeze from the starting utilization of 46% and
-never grows after that. The planned outline is a strip of about 355 x 84 um
-(4.2:1). The height is set by the accumulator macro, which stands at the east
-end from the south core edge to the north one, so no short rows remain beside
-it. The width follows from the first synthesized area. The HBM controller's
-data path is on the north long edge and the vector normalization unit on the
-south.
+never grows after that. The height is set by the accumulator macro, which
+stands at the east end from the south core edge to the north one, so no short
+rows remain beside it. The width follows from the synthesized area. The HBM
+controller's data path is on the north long edge and the vector normalization
+unit on the south.
+
+The plan drew a strip of about 355 x 84 um (4.2:1) from the estimate of
+50,000 cells. Synthesis at 12 lanes gave 63,982 cells, so the trial
+placement uses a core of 390.10 x 84.24 um (312 rows) in a die of
+392.26 x 86.40 um, which is 4.6:1. The core width is set in the flow's
+configuration so that the area at floorplan comes to 46%, and after
+placement the utilization is 47%. This outline is still a trial and will be
+fixed at RTL freeze.
 
 .. list-table::
    :header-rows: 1
@@ -706,13 +743,18 @@ south.
        ``outlier_`` pins, ``result_`` pins on the south edge, accumulator
        macro
 
-The banks sit in the middle because each lane talks to all eight banks. This keeps
-the worst lane-to-bank route near 200 um, where banks spread along the strip
-would make it 350 um. Every port register sits under its pin. The builder's
-writes to the banks are not latency-bound and get a pipeline register next to
-the banks. Each SRAM input needs about 50 ps of hold (estimate, typical-only
-Liberty), so room for about five buffers an input is kept beside the macro pin
-edges.
+The table gives the planned 355 um strip. The flow places the codebook store,
+the bank row and the pin fields at fixed fractions of the core width and the
+accumulator against the east edge, so in the trial outline every region
+stretches by about 10%.
+
+The banks sit in the middle because each lane talks to all eight banks. This
+keeps the worst lane-to-bank route near 200 um, where banks spread along the
+strip would make it 350 um. Every port register sits under its pin. The
+builder's writes to the banks are not latency-bound and get a pipeline
+register next to the banks. Each SRAM input needs about 50 ps of hold
+(estimate, typical-only Liberty), so a soft keep-out of 3 um, room for about
+five buffers an input, is kept beside the macro pin edges.
 
 .. list-table::
    :header-rows: 1
@@ -736,12 +778,17 @@ edges.
      - 103
      - M4, M6
 
-Signals are routed on M1 to M7. Standard-cell rails are on M1 and M2, and the
-power grid straps are on M8 (horizontal) and M9 (vertical), with via stacks
-down to the rails and a macro grid onto each SRAM's M4 supply pins. For IR
+Power, clock tree, scan and Vt
+------------------------------
+
+Signals stay at or below M7, and the router uses M2 to M7. Standard-cell
+rails are on M1 and M2, and the power grid straps are on M8 (horizontal) and
+M9 (vertical), with via stacks down to the rails and a macro grid onto each
+SRAM's M4 supply pins. The supply pins ``VDD`` and ``VSS`` are on M9. For IR
 analysis each rail is fed where the chip's bumps land on M9, every 50 um, and
-the macros draw the powers in the Memories table, 38 mW in all. The static drop
-must stay within 3% per rail.
+the macros draw the powers in the Memories table, 38 mW in all. The static
+drop must stay within 3% per rail, which is this block's own share of the
+chip's drop.
 
 ``clk`` enters at the middle of the north edge and runs along the strip on a
 spine with a local tree for each region. The SRAM clock pins join the register
@@ -750,13 +797,34 @@ banks' clock pins may take late useful skew out of M3. We aim at 30 ps of skew
 at the port registers and about 250 ps of insertion delay, held to about 200 ps
 at the port registers.
 
-Every flop is a scan flop. The eight chains (``scan_in[7:0]``,
-``scan_out[7:0]``) are split by clock domain, seven on ``clk`` and one on
-``reg_clk``, stitched by placement after global placement and balanced in
-length within a domain. No chain ends on a synchronizer's first stage. In the
-RTL ``scan_in`` is unread and ``scan_out`` is tied to 0, and the flow adds the
-chains. Clock gates are ICG cells behind ``laiwu_clock_gate``, whose test
-enable is ``scan_en``.
+Every flop is a scan flop. The RTL has plain flops, ``scan_in`` unread and
+``scan_out`` tied to 0. After floorplan the flow swaps every flop for an SDFH
+scan flop of the same drive and flavour, and after global placement it
+stitches the chains by location. There are eight chains, split by clock
+domain.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 16 54
+
+   * - Ports
+     - Clock
+     - Flops in the trial placement
+   * - ``scan_in[6:0]``, ``scan_out[6:0]``
+     - ``clk``
+     - seven chains of 1,537 or 1,538
+   * - ``scan_in[7]``, ``scan_out[7]``
+     - ``reg_clk``
+     - one chain of 137
+
+Each chain takes a horizontal band of its domain's flops, runs east along the
+lower half of the band and back west along the upper half, so that both of
+its ends lie near the scan pins on the west edge. A synchronizer's first stage
+is followed on its chain by its own second stage, so in shift mode too it
+feeds nothing else, and no chain ends on a first stage. The SDFH cell has
+only an inverted output, so the data inverts at every flop of a chain. Clock
+gates are ICG cells behind ``laiwu_clock_gate``, whose test enable is
+``scan_en``.
 
 LVT is the base flavour for flops and clock buffers. SLVT is added only by
 repair, to at most 28% of cells.
@@ -821,6 +889,14 @@ leaves 183 ps. Sign-off's mean-arrival reference removes the insertion from
 this sum, but we keep to the stricter count so that the budget also holds if
 the top level refers its delays to the ``clk`` pin.
 
+At the trial placement, with ideal clocks, ``act_tready`` has +194.5 ps and
+``outlier_tready`` +231.9 ps, so clock-to-output and the route take 198.5 ps
+for ``act_tready``. The insertion delay of its flop must still come out of
+the slack. Under the stricter count the slack stays positive only while that
+insertion, with the late derate, is below 194.5 ps, which is about 185 ps
+before the derate and a little less than the 200 ps aimed at. DR-10 is
+therefore judged on the timing after clock tree synthesis.
+
 X2 and M3
 ---------
 
@@ -831,12 +907,54 @@ the LANES-way round-robin choice, the word select and the read/write select. In
 the plan as first drawn, a 200 um route and about 110 ps of hold buffers from
 the builder's write sat in this stage, and the path came to about 873 ps
 (the design review, DR-6). R1 now carries the route, and the write's hold
-delay sits ahead of the select.
+delay sits ahead of the select. At the trial placement the worst ``u_xbar``
+path is such an X2 path, from an R1 register to a bank address pin, with
+-0.3 ps of setup slack. The routed figure is still to come.
 
 M3 starts at the bank clock pin. The read takes 240 ps with the derate (an
 estimate), and the merge compare runs beside it from registered addresses, so
-M3 has about 500 ps to spare. That is why the bank clock pins may take late
-useful skew, which moves time from M3 into X2.
+the plan expected M3 to have about 500 ps to spare. That is why the bank
+clock pins may take late useful skew, which moves time from M3 into X2. At
+the trial placement the worst path from the SRAM read data to the crossbar's
+entry register has +168.4 ps with ideal clocks. That is less than the plan
+expected, but still far more than the few picoseconds that X2 lacks there.
+
+Timing at the trial placement
+-----------------------------
+
+The trial placement (run P2 in the run records) is the flow at its present
+state on the RTL with the long paths cut. It is timed at SS with placement
+parasitics and ideal clocks, before the flow's timing repair, so its figures
+are estimates.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 52 24 24
+
+   * - Figure
+     - Run P1
+     - Run P2
+   * - worst setup slack (WNS)
+     - -202.6 ps
+     - -38.5 ps
+   * - total negative slack (TNS)
+     -
+     - -2.16 ns
+   * - worst ``u_xbar`` setup slack (X2)
+     -
+     - -0.3 ps
+   * - SRAM read data to the entry register (M3)
+     -
+     - +168.4 ps
+   * - ``act_tready``, ideal clocks
+     -
+     - +194.5 ps
+
+Run P1 was made before the RTL changes that registered the lanes' done and
+free flags, added ``u_complete_out`` and the activation buffer's column
+register and gave each lane slot its own adder. The worst path of run P2
+starts at ``u_seq.job_active``, crosses the strip into the outlier unit's
+ready and ends at the enable of ``u_complete_out``.
 
 Chunk bound
 -----------
@@ -931,7 +1049,7 @@ does. Mean and worst are taken over chunks 1 to 4 of each job.
      - 3,086
      - 3,047
    * - RTL, ``+test=workload`` (longest chunk)
-     - 3,343
+     - 3,312
      -
      -
      -
@@ -939,8 +1057,13 @@ does. Mean and worst are taken over chunks 1 to 4 of each job.
      -
      -
 
-At 12 lanes, the trial netlist's count, the RTL's longest chunk leaves 990
-cycles (23%). At 16 lanes the reference model's worst chunk leaves 349 cycles
+The RTL figure at 12 lanes is from the present RTL. The one at 16 lanes was
+taken before the placed long paths were cut (Lookup pipeline and Completion,
+outliers and accumulation), which moved the 12-lane figure from 3,343 to
+3,312 cycles, and it has not been taken again.
+
+At 12 lanes, the trial netlist's count, the RTL's longest chunk leaves 1,021
+cycles (24%). At 16 lanes the reference model's worst chunk leaves 349 cycles
 (10%) and the RTL's 313 (9%). At 18 lanes the longer run leaves only 41 cycles
 (1.3%), so 18 lanes would have almost no margin. The figure that counts is the
 one that the sustained testbench run reads from CHUNK_CYCLES on the routed
@@ -989,10 +1112,37 @@ example. The testbench reads the value from the LANES register.
 The first full synthesis at 16 lanes gave 73,136 cells, 12,659 of them
 flip-flops. A lane alone maps to about 2,050 cells and the crossbar to about
 6,700 at 16 lanes, so every lane count from 12 to 18 lands above 50,000. LANES
-is set to 12, which comes nearest, at about 63,000 cells before placement. The
-estimates in the table above are the plan's and have not been revised, and the
-outline is set at RTL freeze from the synthesized area and the starting
-utilization.
+is set to 12, which comes nearest. The estimates in the table above are the
+plan's and have not been revised.
+
+The trial placement (run P2 in the run records) gave the figures below at
+12 lanes. Timing repair and clock tree synthesis have not run yet, so the
+hold buffers and clock cells of the estimate are not in the placed count.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 60 40
+
+   * - Item
+     - Trial placement, 12 lanes
+   * - synthesized cells
+     - 63,982
+   * - flip-flops (all swapped to scan flops)
+     - 10,902
+   * - placed instances
+     - 68,250, of which 4,298 are tap and end cells
+   * - design area (standard cells and macros)
+     - 15,300 um2
+   * - standard-cell area (design area less the macros)
+     - about 9,500 um2
+   * - core
+     - 390.10 x 84.24 um, 32,862 um2
+   * - utilization after placement
+     - 47%
+
+The placed count is therefore about 18,000 above the plan's 50,000 before
+the hold and clock cells are added. The outline will be set at RTL freeze
+from the synthesized area and the starting utilization.
 
 Protocol model
 ==============
@@ -1213,7 +1363,12 @@ What the models leave out
 * Units and events. The accumulator and the result stream, resets
   (``rst_n`` in mid-job, the design review's DR-2 and DR-4), clock gating,
   the register interface, codebook slots and loads, the index TLAST error
-  and the port skid buffers are not modelled.
+  and the port registers, ``u_complete_out`` among them, are not modelled.
+* Later RTL changes. The registered done flags in ``u_complete``, the
+  registered free flags in ``u_dispatch`` and the two-cycle activation read
+  of the outlier unit came after the model runs. They delay a take, a load or
+  a product by a cycle and leave the lookup protocol as modelled, and the
+  testbench covers them.
 * Progress. In the pipeline model deadlock freedom is the bounded-progress
   check with every input offered, not a full fairness proof.
 * Traces. The counterexamples come from a multi-threaded search, so they are

@@ -42,7 +42,7 @@ export ABC_CLOCK_PERIOD_IN_PS = 833
 # The core is as tall as the accumulator macro (84.0 um, rounded up to 312
 # rows). Its width is the one number to change when the outline is set, so
 # that the area at floorplan (cells after the scan swap, taps and macros)
-# over the core comes to CORE_UTILIZATION_TARGET. Synthesis at 16 lanes gave
+# over the core comes to CORE_UTILIZATION_TARGET. Synthesis at 12 lanes gave
 # 63,105 cells and 14,074 um2 with the macros, and 15,117 um2 at floorplan,
 # so the core is 390.096 um wide (7,224 sites).
 export CORE_WIDTH ?= 390.096

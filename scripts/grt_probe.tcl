@@ -1,9 +1,12 @@
 # Global route of a placed database, to judge congestion before the clock tree.
-# Reports overflow and the u_xbar region's bounding box.
+# Same layers and adjustment as the platform's global route. Reports overflow
+# and the u_xbar region's bounding box.
+set libs $::env(FLOW_HOME)/platforms/asap7/lib/NLDM
+foreach lib [glob $libs/*_LVT_SS_*.lib*] { read_liberty $lib }
 read_db $::env(PROBE_DB)
 source $::env(FLOW_HOME)/platforms/asap7/setRC.tcl
 set_routing_layers -signal M2-M7
-set_global_routing_layer_adjustment M2-M7 0.5
+set_global_routing_layer_adjustment M2-M7 0.25
 global_route -allow_congestion -congestion_report_file $::env(PROBE_REPORT) -verbose
 
 set block [ord::get_db_block]

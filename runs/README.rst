@@ -1,0 +1,50 @@
+====
+Runs
+====
+
+Each row is one run of the flow on a committed state of the repository. WNS
+and TNS are setup figures at the slow corner (SS, 0.63 V, 100 C, 5% OCV,
+25 ps uncertainty) in the functional mode; hold is the worst hold slack at the
+fast corner. Placement figures use placement parasitics and ideal clocks, so
+they are estimates. The record of each run that decided something is in its
+own file.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - commit
+     - stage reached
+     - WNS (ps)
+     - TNS (ns)
+     - hold (ps)
+     - overflow
+     - DRC
+     - cells
+     - std-cell area (um2)
+     - u_xbar WNS (ps)
+     - u_xbar congestion
+   * - `P1 <P1_placement.rst>`_
+     - e8e7b37 (RTL), draft flow
+     - global placement and resize
+     - -202.6
+     - -7.73
+     - not run
+     - not run
+     - not run
+     - 73,136 synthesized (16 lanes); 63,105 at 12 lanes
+     - 15,582 design area at floorplan (16 lanes)
+     - not reported
+     - not run
+   * - `P2 <P2_placement.rst>`_
+     - e8075c6
+     - detailed placement
+     - -38.5
+     - -2.16
+     - not run
+     - 0 (global route probe)
+     - not run
+     - 63,982 synthesized; 68,250 placed instances
+     - 15,300 design area with macros
+     - -0.3
+     - no overflow; layer usage M2 29.7%, M3 26.1%
