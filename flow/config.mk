@@ -91,3 +91,17 @@ export POST_DETAIL_PLACE_TCL = $(FLOW_DIR)/placed.tcl
 
 # Timing repair
 export HOLD_SLACK_MARGIN = 10
+
+# Clock tree
+# LVT buffers only, the base flavour for clock cells. SRAM clock pins are
+# taken off before the tree and hung on the register tree after it.
+export CTS_BUF_LIST = BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L
+export PRE_CTS_TCL = $(FLOW_DIR)/cts.tcl
+
+# Repair after the tree runs in our own hook, once the SDC is read against
+# the built tree, so the flow's own repair at this stage is skipped.
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL = $(FLOW_DIR)/post_cts.tcl
+
+# Final report
+export PRE_FINAL_REPORT_TCL = $(FLOW_DIR)/final_report.tcl

@@ -48,3 +48,15 @@ own file.
      - 15,300 design area with macros
      - -0.3
      - no overflow; layer usage M2 29.7%, M3 26.1%
+   * - `P3 <P3_cts_grt.rst>`_
+     - the commit that adds this record
+     - global route (detailed route stopped)
+     - -50.5
+     - -0.28
+     - +7.5
+     - 0
+     - 5,939 router markers after one optimization pass
+     - 77,345 standard cells
+     - not recorded
+     - -1.1
+     - no overflow; M2 31.3%, M3 27.1%

@@ -6,7 +6,7 @@ laiwu-gemv is a codebook-lookup GEMV engine with sparse outlier correction for a
 
 Trial placement of run P2 (commit e8075c6). Dark grey: SRAM macros (codebook west, eight table banks in the middle, accumulator east). Blue: lookup lanes. Red: `u_xbar`. Dark green: table builder. Light green: activation buffer. Orange: bank wrappers. Brown: accumulator. Cyan and pink: register interface and sequencer. Light grey: logic cells, whose names do not keep their unit after flattening. Drawn by `scripts/layout_picture.tcl` and `scripts/layout_picture.py`.
 
-**Status: not signed off.** The full-size RTL passes its testbench, mutants, coverage and the deliberate-fault list, and the design is placed on the designed floorplan within the placement goal. Clock tree, routing, GDS and the whole sign-off run have not been done yet, and RTL freeze has not been declared.
+**Status: not signed off.** The full-size RTL passes its testbench, mutants, coverage and the deliberate-fault list, and the design is placed on the designed floorplan within the placement goal. A first clock tree and global route (run P3) reached -50.5 ps setup and +7.5 ps hold with no overflow, but the tree is far from the plan (about 400 ps insertion, 202 ps skew), and detailed routing was stopped unfinished. Routing, GDS and the whole sign-off run have not been done, and RTL freeze has not been declared.
 
 ## Targets and measured results
 
@@ -21,14 +21,14 @@ Figures come from commit e8075c6 (placement run P2, see [runs/](runs/README.rst)
 | Chunk cycles, 1,024 x 64, random indices, 1% outliers | 600 + 44,800/12 = 4,333 | 3,312 (bench workload, RTL) | met on RTL; routed netlist not run |
 | Lanes | 12 to 18 | 12 | met |
 | Lookup latency, first-time grant into the running sum | 5 cycles | 4 cycles (lane assertion, Murphi model) | met |
-| Setup at SS, 0.63 V, 100 C, 5% OCV, 25 ps uncertainty | 0 ps | -38.5 ps at placement, before repair (TNS -2.16 ns) | open (placement goal of -42 ps met) |
-| Hold at SS and FF, 8 ps uncertainty | 0 ps | not run (no clock tree yet) | open |
-| Port budgets (index 330, act and outlier 415, result 375, register 2,750 ps) | met | act_tready +194.5 ps with ideal clocks | open until the clock tree |
+| Setup at SS, 0.63 V, 100 C, 5% OCV, 25 ps uncertainty | 0 ps | -38.5 ps at placement before repair (TNS -2.16 ns); -50.5 ps at global route (P3) | open (placement goal of -42 ps met) |
+| Hold at SS and FF, 8 ps uncertainty | 0 ps | +7.5 ps at FF after the tree and global route (P3), with 10,717 hold buffers | open until routed |
+| Port budgets (index 330, act and outlier 415, result 375, register 2,750 ps) | met | act_tready +192.6 ps at global route (P3), against the mean clock arrival | open until routed |
 | SLVT share | at most 28% of cells | 13.6% at placement (9,250 of 68,240 cells) | met at placement; final figure open |
 | Starting utilization | 46% | 47% after placement (core 390.10 x 84.24 um) | met |
 | Static IR drop per rail | at most 3% | not run | open |
 | DRC, LVS, antenna | clean | not run | open |
-| Crossbar worst setup slack and congestion in its region | recorded per run | -0.3 ps at placement; no overflow at global route (peak usage in the region not measured) | recorded |
+| Crossbar worst setup slack and congestion in its region | recorded per run | -0.3 ps at placement (P2), -1.1 ps at global route (P3); no overflow (peak usage in the region not measured) | recorded |
 
 ## Layout of the repository
 
