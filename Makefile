@@ -5,7 +5,7 @@ CONFIG := signoff/laiwu_gemv.toml
 FLOW_WORK ?= build/flow
 PLACED = $(FLOW_WORK)/results/asap7/laiwu_gemv/base/3_place.odb
 
-.PHONY: all ci functional refmodel fourstate early model model-expect-fail clean
+.PHONY: all ci functional refmodel fourstate early signoff signoff-checks model model-expect-fail clean
 
 all: ci
 
@@ -24,6 +24,22 @@ fourstate:
 
 early:
 	signoff run $(CONFIG) --early $(PLACED) --out build/signoff/early
+
+# Full sign-off from a clean checkout: the flow to GDS, then every check. The
+# checks run in a make of their own, so that all of them report before the
+# target fails.
+SIGNOFF_FLAGS ?=
+
+signoff:
+	$(MAKE) place floorcheck
+	$(MAKE) flow-final
+	$(MAKE) signoff-checks
+
+signoff-checks:
+	status=0; \
+	signoff run $(CONFIG) $(SIGNOFF_FLAGS) --out build/signoff/laiwu_gemv || status=1; \
+	scripts/fourstate.sh || status=1; \
+	exit $$status
 
 # Murphi models, outside CI
 model:

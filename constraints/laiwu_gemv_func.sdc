@@ -14,6 +14,9 @@ if {[info exists ::env(SCAN_EN_FREE)]} {
   # fanout gets twelve core cycles to settle
   set_multicycle_path -setup 12 -from [get_ports scan_en]
   set_multicycle_path -hold 11 -from [get_ports scan_en]
+  # The crossing bound below would otherwise take scan_en into the reg_clk
+  # registers' enables, a path that no mode times, and steer repair to it
+  set_false_path -setup -from [get_ports scan_en] -to [get_clocks reg_clk]
 } else {
   # scan_en is low in functional mode
   set_case_analysis 0 [get_ports scan_en]

@@ -40,12 +40,12 @@ export ABC_CLOCK_PERIOD_IN_PS = 833
 
 # Floorplan
 # The core is as tall as the accumulator macro (84.0 um, rounded up to 312
-# rows). Its width is the one number to change when the outline is set, so
-# that the area at floorplan (cells after the scan swap, taps and macros)
-# over the core comes to CORE_UTILIZATION_TARGET. Synthesis at 12 lanes gave
-# 63,105 cells and 14,074 um2 with the macros, and 15,117 um2 at floorplan,
-# so the core is 390.096 um wide (7,224 sites).
-export CORE_WIDTH ?= 390.096
+# rows). The outline was set at RTL freeze from the starting utilization of
+# 46%: the frozen RTL synthesizes to 8,562.5 um2 of cells, and the ten
+# macros cover 5,769.5 um2 (their LEF outlines), so the core needs
+# 14,332.0 / 0.46 = 31,156.6 um2, or 369.85 um at this height, rounded up to
+# 6,850 sites. The outline never grows from here.
+export CORE_WIDTH = 369.900
 export CORE_HEIGHT = 84.24
 export DIE_MARGIN = 1.08
 export CORE_UTILIZATION_TARGET = 46

@@ -71,3 +71,87 @@ foreach inst [$block getInsts] {
   $clock_pin disconnect
 }
 utl::info FLW 41 "[llength $::sram_clock_partners] SRAM clock pins taken off the tree"
+
+# Clock-gate split
+# One gate per enable leaves gates with up to 960 registers, whose subtrees
+# sit two or three buffer levels deeper than the ungated registers, and the
+# tree builder balances them only coarsely. Each gate is cloned instead, one
+# clone per placed cluster of at most gate_cluster_size registers, so that
+# every gate is a leaf driver about as deep as the builder's own cluster
+# buffers. The clones share the gate's clock, enable and test enable.
+set gate_cluster_size 24
+
+proc split_cluster {sinks limit} {
+  if {[llength $sinks] <= $limit} {
+    return [list $sinks]
+  }
+  set xs {}
+  set ys {}
+  foreach sink $sinks {
+    lassign $sink iterm x y
+    lappend xs $x
+    lappend ys $y
+  }
+  set xs [lsort -integer $xs]
+  set ys [lsort -integer $ys]
+  set axis [expr {[lindex $xs end] - [lindex $xs 0] >= [lindex $ys end] - [lindex $ys 0] ? 1 : 2}]
+  set sorted [lsort -integer -index $axis $sinks]
+  set half [expr {[llength $sorted] / 2}]
+  return [concat \
+    [split_cluster [lrange $sorted 0 [expr {$half - 1}]] $limit] \
+    [split_cluster [lrange $sorted $half end] $limit]]
+}
+
+set gates {}
+foreach inst [$block getInsts] {
+  if {[string match ICG* [[$inst getMaster] getName]]} {
+    lappend gates $inst
+  }
+}
+set clones 0
+foreach gate $gates {
+  set gated_net [[$gate findITerm GCLK] getNet]
+  set sinks {}
+  foreach iterm [$gated_net getITerms] {
+    if {[$iterm isInputSignal]} {
+      lassign [$iterm getAvgXY] found x y
+      lappend sinks [list $iterm $x $y]
+    }
+  }
+  set clusters [split_cluster $sinks $gate_cluster_size]
+  set master [$gate getMaster]
+  set index 0
+  foreach cluster $clusters {
+    set sum_x 0
+    set sum_y 0
+    foreach sink $cluster {
+      lassign $sink iterm x y
+      incr sum_x $x
+      incr sum_y $y
+    }
+    set center_x [expr {$sum_x / [llength $cluster]}]
+    set center_y [expr {$sum_y / [llength $cluster]}]
+    if {$index == 0} {
+      set driver $gate
+    } else {
+      set driver [odb::dbInst_create $block $master "[$gate getName]_split$index"]
+      foreach pin {CLK ENA SE} {
+        [$driver findITerm $pin] connect [[$gate findITerm $pin] getNet]
+      }
+      set net [odb::dbNet_create $block "[$gated_net getName]_split$index"]
+      $net setSigType CLOCK
+      [$driver findITerm GCLK] connect $net
+      foreach sink $cluster {
+        set iterm [lindex $sink 0]
+        $iterm disconnect
+        $iterm connect $net
+      }
+      incr clones
+    }
+    $driver setLocation $center_x $center_y
+    $driver setPlacementStatus PLACED
+    incr index
+  }
+}
+global_connect
+utl::info FLW 43 "[llength $gates] clock gates split into [expr {[llength $gates] + $clones}] by cluster"

@@ -21,7 +21,7 @@ FLOW_LOGS = $(abspath $(FLOW_WORK))/logs/asap7/laiwu_gemv/base
 FLOW_SLOW_LIBS = $(shell $(FLOW_MAKE) -s print-SLOW_LIB_FILES | sed -n 's/^SLOW_LIB_FILES: //p')
 FLOW_OPENROAD = openroad -exit -no_init -threads $(FLOW_CORES)
 
-.PHONY: flow-synth flow-floorplan place floorcheck floorcheck-case flow-gate flow-clean
+.PHONY: flow-synth flow-floorplan place flow-final floorcheck floorcheck-case flow-gate flow-clean
 
 # Stages
 flow-synth:
@@ -35,6 +35,10 @@ place:
 	$(FLOW_MAKE) place
 	! grep -H '\[WARNING STA-0' $(FLOW_LOGS)/*.log || { echo "FAIL  constraints above matched nothing"; exit 1; }
 	$(MAKE) -f $(FLOW_ROOT)/flow/flow.mk flow-gate FLOW_WORK=$(FLOW_WORK)
+
+# Clock tree, routing, fill, final report and GDS
+flow-final:
+	$(FLOW_MAKE) finish
 
 # Floorplan and scan targets on the placed design
 floorcheck:

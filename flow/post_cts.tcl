@@ -20,6 +20,9 @@ set ::clock_tree_built 1
 source $::env(FUNC_SDC)
 
 # Timing repair, setup and then hold, at both corners
+# The clock-gate clones share their enable and scan_en nets, which reach
+# the tree stage unbuffered, so slew and fanout repair comes first.
+repair_design_helper
 repair_timing_helper
 
 set result [catch { detailed_placement } message]

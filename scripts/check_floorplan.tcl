@@ -25,7 +25,8 @@ foreach name {FLOOR_RESULTS FLOOR_CONFIG} {
 }
 set floorplan_odb $::env(FLOOR_RESULTS)/2_floorplan.odb
 set placed_odb $::env(FLOOR_RESULTS)/3_place.odb
-foreach path [list $floorplan_odb $placed_odb $::env(FLOOR_CONFIG)] {
+set synth_odb $::env(FLOOR_RESULTS)/1_synth.odb
+foreach path [list $synth_odb $floorplan_odb $placed_odb $::env(FLOOR_CONFIG)] {
   if {![file exists $path]} {
     puts "FAIL  $path is missing"
     exit 1
@@ -56,21 +57,24 @@ check {[setting MIN_ROUTING_LAYER] in {M1 M2}} "signals start at M1 or M2 (MIN_R
 check {[setting PIN_LAYERS_NORTH_SOUTH] eq "M5 M7"} "north and south pins on M5 and M7 ([setting PIN_LAYERS_NORTH_SOUTH])"
 check {[setting PIN_LAYERS_WEST] eq "M4 M6"} "west pins on M4 and M6 ([setting PIN_LAYERS_WEST])"
 
-# Utilization at floorplan
+# Starting utilization
+# The synthesized cells and the macros over the core, as the outline was set
 set floorplan_db [odb::dbDatabase_create]
 odb::read_db $floorplan_db $floorplan_odb
 set floorplan [[$floorplan_db getChip] getBlock]
 set dbu [$floorplan getDbUnitsPerMicron]
 set core [$floorplan getCoreArea]
 set core_area [expr {[$core dx] / double($dbu) * [$core dy] / $dbu}]
+set synth_db [odb::dbDatabase_create]
+odb::read_db $synth_db $synth_odb
 set cell_area 0.0
-foreach inst [$floorplan getInsts] {
+foreach inst [[[$synth_db getChip] getBlock] getInsts] {
   set master [$inst getMaster]
   set cell_area [expr {$cell_area + [$master getWidth] / double($dbu) * [$master getHeight] / $dbu}]
 }
 set utilization [expr {100.0 * $cell_area / $core_area}]
 check {[setting CORE_UTILIZATION_TARGET] == 46} "the outline is sized for 46% (CORE_UTILIZATION_TARGET [setting CORE_UTILIZATION_TARGET])"
-check {abs($utilization - 46) <= 2.0} [format "utilization at floorplan %.1f%% (46%%, within 2 points)" $utilization]
+check {abs($utilization - 46) <= 0.5} [format "starting utilization %.2f%% (46%%, within half a point)" $utilization]
 
 # Outline
 read_db $placed_odb
