@@ -5,10 +5,10 @@ laiwu-gemv integration notes
 ``laiwu_gemv`` goes to the top level as one flat hard block, a strip that
 sits between the HBM controller's data path on its north edge and the vector
 normalization unit on its south edge. The chip carries 1,024 copies. Inside
-are ten SRAM macros and, in the trial placement, 68,250 instances at 47%
-utilization. Everything on its ports is specified in the interface document,
-and the floorplan, clocking and power grid are derived in the specification,
-Floorplan and clocking.
+are ten SRAM macros and a netlist of 63,982 synthesized cells, in a core sized
+for a starting utilization of 46%. Everything on its ports is specified in the
+interface document, and the floorplan, clocking and power grid are derived in
+the specification, Floorplan and clocking.
 
 The block is not signed off. It has been placed, but not routed, so the
 views below are mostly still to come.
@@ -39,19 +39,20 @@ Views
      - timing model of the block at the sign-off corners
      - not built
 
-Only the placed database of the trial placement exists so far, and there
-are no routed views. The SDC files read the mean clock arrival at the port
-registers through the sign-off tool's SDC helper, so they load only where
-that tool is installed.
+Only placed and clock-tree databases exist so far, and there are no routed
+views. The SDC files read the mean clock arrival at the port registers through
+the sign-off tool's SDC helper, so they load only where that tool is
+installed.
 
 Outline and pins
 ================
 
-The trial outline is a die of 392.26 x 86.40 um around a core of
-390.10 x 84.24 um, 4.6:1. It will be fixed at RTL freeze and can still change
-until then, so pin positions are given as fractions of the core width or
-height. Pins are spread evenly along their span on the routing tracks, and
-neighbouring pins alternate between the two layers of their edge.
+The outline was set at RTL freeze and will not change. The die is
+372.060 x 86.400 um, and the core inside it is 369.900 x 84.240 um (4.39:1)
+with a margin of 1.08 um on every side. Pin positions are given as fractions
+of the core width or height, which is how the flow places them. Pins are
+spread evenly along their span on the routing tracks, and neighbouring pins
+alternate between the two layers of their edge.
 
 .. list-table::
    :header-rows: 1
@@ -162,9 +163,11 @@ hold.
 No path runs from an input port to an output port. The block's own paths
 between ``clk`` and ``reg_clk`` are bounded to one period of ``clk`` in
 ``func`` mode (10 ns in ``shift`` mode), and hold is not checked across them.
-The specification, Port budgets, shows how the tightest outputs,
-``act_tready`` and ``outlier_tready``, also meet their budget when the top
-level counts from the ``clk`` pin instead of the mean arrival.
+The budgets hold against the mean clock arrival, as sign-off counts them.
+With the present clock structure the block's clock insertion delay is about
+400 ps at SS, so the tightest outputs, ``act_tready`` and ``outlier_tready``,
+would miss their budget if the top level counted from the ``clk`` pin (the
+specification, Port budgets and Clock structure).
 
 Resets
 ======
@@ -204,7 +207,7 @@ global placement. The chains are shifted in ``shift`` mode.
 
    * - Ports
      - Clock
-     - Flops in the trial placement
+     - Flops
    * - ``scan_in[6:0]``, ``scan_out[6:0]``
      - ``clk``
      - seven chains of 1,537 or 1,538
@@ -221,10 +224,10 @@ Open items
 ==========
 
 * The block is not signed off.
-* The outline is a trial and is fixed at RTL freeze, which has not been
-  declared.
-* Timing repair, clock tree synthesis and routing have not run. At placement,
-  with ideal clocks, the worst setup slack is -38.5 ps (run P2).
+* The clock insertion delay is about 400 ps, against the aim of about
+  200 ps at the port registers.
+* Routing has not completed. After the first clock tree and global route
+  (run P3) the worst setup slack is -50.5 ps.
 * Static IR drop, DRC and LVS have not been run, because they need the
   routed block.
 * The GDS, LEF abstract, Liberty and routed netlist are not built yet.

@@ -16,13 +16,14 @@ small, flat and replicated. It is hardened in ASAP7 at 1.2 GHz (833 ps) as one
 level, ``laiwu_gemv``, sized for about 50,000 placed cells, with ten SRAM
 macros.
 
-This specification describes the trial netlist and its trial placement. RTL
-freeze has not been declared, and the core outline is fixed only then, so the
-outline given here is the trial one (Floorplan and clocking). LANES is set to
-12 in the trial netlist, the lane count that came nearest the cell target
-after the first synthesis (Cells and area). Ports, stream formats and
-registers are specified in the interface document, and what the top level
-receives in the integration notes.
+RTL freeze is declared. The frozen RTL is the content of ``rtl/`` at commit
+05f17ef ("Cut the long placed paths in the RTL"), the last commit that changed
+it, and the core outline was set from it (Floorplan and clocking). From the
+freeze on, an RTL change needs a reason from a report, a review or a failing
+test, and the reason is written in its commit. LANES is 12, the lane count
+that came nearest the cell target after the first synthesis (Cells and area).
+Ports, stream formats and registers are specified in the interface
+document, and what the top level receives in the integration notes.
 
 Function
 ========
@@ -705,20 +706,49 @@ re-sends its status, and START is refused until then.
 Floorplan and clocking
 ======================
 
-The outline is set at RTL freeze from the starting utilization of 46% and
-never grows after that. The height is set by the accumulator macro, which
-stands at the east end from the south core edge to the north one, so no short
-rows remain beside it. The width follows from the synthesized area. The HBM
-controller's data path is on the north long edge and the vector normalization
-unit on the south.
+The block is a strip between the HBM controller's data path on its north long
+edge and the vector normalization unit on its south edge. Its height is set by
+the accumulator macro, which stands at the east end from the south core edge
+to the north one, so no short rows remain beside it. The macro is 84.0 um
+tall, which rounds up to 312 rows and a core height of 84.24 um.
 
-The plan drew a strip of about 355 x 84 um (4.2:1) from the estimate of
-50,000 cells. Synthesis at 12 lanes gave 63,982 cells, so the trial
-placement uses a core of 390.10 x 84.24 um (312 rows) in a die of
-392.26 x 86.40 um, which is 4.6:1. The core width is set in the flow's
-configuration so that the area at floorplan comes to 46%, and after
-placement the utilization is 47%. This outline is still a trial and will be
-fixed at RTL freeze.
+The width was set at RTL freeze from the specification's starting utilization
+of 46%, and the outline never grows after this. The frozen RTL synthesizes to
+63,982 cells with 8,562.5 um2 of area. The ten macros cover 5,769.5 um2 by
+their LEF outlines: eight banks of 8.36 x 42.0 um, the codebook store of
+33.25 x 46.8 um and the accumulator of 16.72 x 84.0 um. The 14,332.0 um2 of
+cells and macros need a core of 14,332.0 / 0.46 = 31,156.6 um2, which at
+84.24 um is 369.85 um wide. Rounded up to whole sites of 0.054 um, that is
+6,850 sites.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 66
+
+   * - Outline
+     - Size
+   * - core
+     - 369.900 x 84.240 um (6,850 sites by 312 rows), 31,160.4 um2
+   * - die
+     - 372.060 x 86.400 um with a margin of 1.08 um, 32,146.0 um2
+   * - aspect ratio of the core
+     - 4.39:1
+   * - starting utilization
+     - 45.99%
+
+The flow and the floorplan check (``scripts/check_floorplan.tcl``) agree on
+this. The flow reports 14,332 um2 at 46% when it makes the floorplan, and the
+check, which computes the starting utilization from the synthesized netlist
+and the floorplan's core, measured 45.99% on a full run from a clean
+checkout. Note that the synthesized area has plain flops. The swap to scan
+flops after floorplan raises the design area to 15,127 um2 (49%), and
+placement, repair and the clock tree add more.
+
+The flow places the codebook store at 8% of the core width, centres the bank
+row at 60% of the width and puts the accumulator flush with the east edge
+(``flow/macros.tcl``). The pin fields are also placed at fractions of the
+width (the integration notes, Outline and pins). The table gives the regions
+in the frozen outline, with x counted from the west edge of the core.
 
 .. list-table::
    :header-rows: 1
@@ -726,27 +756,22 @@ fixed at RTL freeze.
 
    * - x (um, approx.)
      - Region
-   * - 0 to 25
+   * - 0 to 30
      - register interface, synchronizers, scan ports on the west edge
-   * - 25 to 110
+   * - 30 to 115
      - ``act_`` skid buffers under their pins, codebook store against the
-       south edge, activation buffer, table builder
-   * - 110 to 160
+       south edge (30 to 63), activation buffer, table builder
+   * - 115 to 170
      - west lane group
-   * - 160 to 265
+   * - 170 to 275
      - eight banks in one row against the south edge, in four mirrored pairs
        whose pins face a shared 8 um channel, and ``u_xbar`` above them
-   * - 265 to 315
+   * - 275 to 330
      - east lane group, ``u_dispatch`` under the ``index_`` pins
-   * - 315 to 355
+   * - 330 to 370
      - completion, outlier unit and accumulator control under the
        ``outlier_`` pins, ``result_`` pins on the south edge, accumulator
-       macro
-
-The table gives the planned 355 um strip. The flow places the codebook store,
-the bank row and the pin fields at fixed fractions of the core width and the
-accumulator against the east edge, so in the trial outline every region
-stretches by about 10%.
+       macro (353 to 370)
 
 The banks sit in the middle because each lane talks to all eight banks. This
 keeps the worst lane-to-bank route near 200 um, where banks spread along the
@@ -778,8 +803,8 @@ five buffers an input, is kept beside the macro pin edges.
      - 103
      - M4, M6
 
-Power, clock tree, scan and Vt
-------------------------------
+Layers and power grid
+---------------------
 
 Signals stay at or below M7, and the router uses M2 to M7. Standard-cell
 rails are on M1 and M2, and the power grid straps are on M8 (horizontal) and
@@ -790,12 +815,78 @@ the macros draw the powers in the Memories table, 38 mW in all. The static
 drop must stay within 3% per rail, which is this block's own share of the
 chip's drop.
 
-``clk`` enters at the middle of the north edge and runs along the strip on a
-spine with a local tree for each region. The SRAM clock pins join the register
-tree after clock tree synthesis, beside their interface registers, and the
-banks' clock pins may take late useful skew out of M3. We aim at 30 ps of skew
-at the port registers and about 250 ps of insertion delay, held to about 200 ps
-at the port registers.
+Clock structure
+---------------
+
+``clk`` enters at the middle of the north edge, and ``reg_clk`` on the west
+edge among the register port pins. Both trees are built by the flow's tree
+builder (TritonCTS) from LVT buffers (BUFx4, BUFx8 and BUFx12). The tree is
+routed on the upper layers, so it is built and timed with the wire resistance
+of M5 instead of the platform's default for clock wires.
+
+Two changes to the netlist come before the tree is built (``flow/cts.tcl``):
+
+1. The ten SRAM clock pins are taken off the clock net. Left on it, the
+   builder would give the SRAMs a tree of their own, clocked well ahead of
+   their registers, and hold repair would pay for the gap on every SRAM
+   input.
+
+2. Every clock gate is cloned by location. The RTL has one gate
+   (``ICGx1_ASAP7_75t_L``) for each enable, 97 in all, and a gate can drive
+   up to 960 registers. The gated registers of each gate are split into
+   clusters of at most 24 by recursive bisection of their locations, along
+   the wider extent each time, and every cluster is driven by its own clone
+   of the gate, placed at the cluster's centre. The clones share their gate's
+   clock, enable and ``scan_en``. The 97 gates become 554.
+
+With the gates split, every gate is a leaf driver about as deep as the
+builder's own cluster buffers, so the gated and the free registers end up at
+nearly the same depth. Left to itself, the builder puts the gates on a
+branch of their own and pads the free registers to match, which is what gave
+the wide spread of the first clock tree (run P3 in the run records).
+
+After the tree is built (``flow/post_cts.tcl``), each SRAM clock pin joins
+the leaf net of the nearest ungated register that shares a net with the SRAM.
+No useful skew is given to the banks so far. The functional SDC is then read
+again, so that the port budgets count from the mean clock arrival of the
+built tree, and repair runs. Slew and fanout repair comes first, because the
+enable nets of the clones reach this stage unbuffered. Setup and hold repair
+follow at both corners, with a hold margin of 10 ps.
+
+We measured the effect of the split on the trial placement that run P3 took
+through the clock tree, with the same clock scripts run outside the flow, at
+SS with placement parasitics. The table gives the clock arrival at the 10,765
+scan flops on ``clk``. The 137 on ``reg_clk`` lie between 148 and 161 ps in
+both cases.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Clock arrival at the ``clk`` registers
+     - Gates as the builder places them
+     - Gates split by cluster
+   * - earliest to latest
+     - 358 to 515 ps
+     - 356 to 449 ps
+   * - 5th to 95th percentile
+     - 364 to 501 ps
+     - 376 to 410 ps
+   * - median
+     - 423 ps
+     - 395 ps
+
+We aim at about 200 ps of insertion delay at the port registers, 30 ps of
+skew among them and 60 ps of clock slew at the typical corner.
+``scripts/clock_report.tcl`` measures these on the routed block. The
+insertion aim is not met by this structure, which puts about 400 ps into
+the registers. The stricter count of Port budgets, from the ``clk`` pin,
+therefore does not hold, and the port budgets are met only against the mean
+clock arrival, as sign-off counts them. A clock spine of our own along the
+strip, with a local tree for each region, is the next step.
+
+Scan chains
+-----------
 
 Every flop is a scan flop. The RTL has plain flops, ``scan_in`` unread and
 ``scan_out`` tied to 0. After floorplan the flow swaps every flop for an SDFH
@@ -809,7 +900,7 @@ domain.
 
    * - Ports
      - Clock
-     - Flops in the trial placement
+     - Flops
    * - ``scan_in[6:0]``, ``scan_out[6:0]``
      - ``clk``
      - seven chains of 1,537 or 1,538
@@ -825,6 +916,15 @@ feeds nothing else, and no chain ends on a first stage. The SDFH cell has
 only an inverted output, so the data inverts at every flop of a chain. Clock
 gates are ICG cells behind ``laiwu_clock_gate``, whose test enable is
 ``scan_en``.
+
+``scripts/scan_shift.sh`` checks the chains of the final netlist. It traces
+every chain from its ``scan_in`` to its ``scan_out``, simulates the netlist in
+shift mode and shifts a flush pattern and a random pattern through every
+chain. It fails if a chain cannot be traced, mixes clocks or leaves a scan
+flop off every chain, or if any bit comes out wrong.
+
+Cell flavours
+-------------
 
 LVT is the base flavour for flops and clock buffers. SLVT is added only by
 repair, to at most 28% of cells.
@@ -895,7 +995,10 @@ for ``act_tready``. The insertion delay of its flop must still come out of
 the slack. Under the stricter count the slack stays positive only while that
 insertion, with the late derate, is below 194.5 ps, which is about 185 ps
 before the derate and a little less than the 200 ps aimed at. DR-10 is
-therefore judged on the timing after clock tree synthesis.
+therefore judged on the timing after clock tree synthesis. After the first
+clock tree (run P3) the flop was clocked 422 ps late, and with the present
+clock structure no ``clk`` register is clocked earlier than 356 ps (Clock
+structure), so the stricter count does not hold.
 
 X2 and M3
 ---------
@@ -922,10 +1025,10 @@ expected, but still far more than the few picoseconds that X2 lacks there.
 Timing at the trial placement
 -----------------------------
 
-The trial placement (run P2 in the run records) is the flow at its present
-state on the RTL with the long paths cut. It is timed at SS with placement
-parasitics and ideal clocks, before the flow's timing repair, so its figures
-are estimates.
+The trial placement (run P2 in the run records) was made on the frozen RTL
+in a trial outline of 390.10 x 84.24 um, before the outline was set. It is
+timed at SS with placement parasitics and ideal clocks, before the flow's
+timing repair, so its figures are estimates.
 
 .. list-table::
    :header-rows: 1
@@ -1057,12 +1160,12 @@ does. Mean and worst are taken over chunks 1 to 4 of each job.
      -
      -
 
-The RTL figure at 12 lanes is from the present RTL. The one at 16 lanes was
+The RTL figure at 12 lanes is from the frozen RTL. The one at 16 lanes was
 taken before the placed long paths were cut (Lookup pipeline and Completion,
 outliers and accumulation), which moved the 12-lane figure from 3,343 to
 3,312 cycles, and it has not been taken again.
 
-At 12 lanes, the trial netlist's count, the RTL's longest chunk leaves 1,021
+At 12 lanes, the frozen lane count, the RTL's longest chunk leaves 1,021
 cycles (24%). At 16 lanes the reference model's worst chunk leaves 349 cycles
 (10%) and the RTL's 313 (9%). At 18 lanes the longer run leaves only 41 cycles
 (1.3%), so 18 lanes would have almost no margin. The figure that counts is the
@@ -1115,34 +1218,30 @@ flip-flops. A lane alone maps to about 2,050 cells and the crossbar to about
 is set to 12, which comes nearest. The estimates in the table above are the
 plan's and have not been revised.
 
-The trial placement (run P2 in the run records) gave the figures below at
-12 lanes. Timing repair and clock tree synthesis have not run yet, so the
-hold buffers and clock cells of the estimate are not in the placed count.
+The frozen netlist gives the figures below at 12 lanes.
 
 .. list-table::
    :header-rows: 1
    :widths: 60 40
 
    * - Item
-     - Trial placement, 12 lanes
+     - Frozen netlist, 12 lanes
    * - synthesized cells
      - 63,982
    * - flip-flops (all swapped to scan flops)
      - 10,902
-   * - placed instances
-     - 68,250, of which 4,298 are tap and end cells
-   * - design area (standard cells and macros)
-     - 15,300 um2
-   * - standard-cell area (design area less the macros)
-     - about 9,500 um2
+   * - standard-cell area at synthesis, plain flops
+     - 8,562.5 um2
+   * - macro area
+     - 5,769.5 um2
    * - core
-     - 390.10 x 84.24 um, 32,862 um2
-   * - utilization after placement
-     - 47%
+     - 369.900 x 84.240 um, 31,160.4 um2
+   * - starting utilization
+     - 45.99%
 
-The placed count is therefore about 18,000 above the plan's 50,000 before
-the hold and clock cells are added. The outline will be set at RTL freeze
-from the synthesized area and the starting utilization.
+The synthesized count alone is about 14,000 above the plan's 50,000. Placed
+and routed counts, with the hold buffers and clock cells that each run adds,
+change with every run, so they are kept in the run records.
 
 Protocol model
 ==============

@@ -1,10 +1,13 @@
 include = "signoff/laiwu_gemv.limits.toml"
 design = "design.json"
 
+[vars]
+results = "build/flow/results/asap7/laiwu_gemv/base"
+
 [files]
-synth = "build/flow/results/asap7/laiwu_gemv/base/1_2_yosys.v"
-odb = "build/flow/results/asap7/laiwu_gemv/base/6_final.odb"
-gds = "build/flow/results/asap7/laiwu_gemv/base/6_final.gds"
+synth = "$results/1_2_yosys.v"
+odb = "$results/6_final.odb"
+gds = "$results/6_final.gds"
 
 [[mode]]
 name = "func"
@@ -31,6 +34,101 @@ hold = { scan_en = 0, scan_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan chains are stitched by the flow after global placement"
+
+# IR feed points
+# The chip's bumps land on M9 on a 50 um grid for each rail, the VSS grid
+# offset by 25 um in x and y from the VDD one. Each point is a bump's centre
+# moved onto the nearest M9 strap of its rail; the straps repeat every 5 um
+# from the core's west edge, so the points hold for the frozen outline.
+[power]
+sources.VDD = [
+  ["M9", 12.08, 5.7], ["M9", 62.08, 5.7], ["M9", 112.08, 5.7], ["M9", 162.08, 5.7],
+  ["M9", 212.08, 5.7], ["M9", 262.08, 5.7], ["M9", 312.08, 5.7], ["M9", 362.08, 5.7],
+  ["M9", 12.08, 55.7], ["M9", 62.08, 55.7], ["M9", 112.08, 55.7], ["M9", 162.08, 55.7],
+  ["M9", 212.08, 55.7], ["M9", 262.08, 55.7], ["M9", 312.08, 55.7], ["M9", 362.08, 55.7],
+]
+sources.VSS = [
+  ["M9", 39.58, 30.7], ["M9", 89.58, 30.7], ["M9", 139.58, 30.7], ["M9", 189.58, 30.7],
+  ["M9", 239.58, 30.7], ["M9", 289.58, 30.7], ["M9", 339.58, 30.7],
+  ["M9", 39.58, 80.7], ["M9", 89.58, 80.7], ["M9", 139.58, 80.7], ["M9", 189.58, 80.7],
+  ["M9", 239.58, 80.7], ["M9", 289.58, 80.7], ["M9", 339.58, 80.7],
+]
+
+# Crossings between clk and reg_clk
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_regs.start_toggle"]
+reason = "START toggle from the register side, taken into the core by u_start_sync"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_regs.status_req"]
+reason = "status request toggle from the core, taken into the register side by u_req_sync"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_regs.status_seen"]
+reason = "status acknowledge toggle from the register side, taken back into the core by u_ack_sync"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_regs.rows", "u_regs.chunks", "u_regs.slot"]
+reason = "ROWS, CHUNKS and SLOT are held while BUSY, and the core loads them only in the cycle that u_start_sync shows a new START toggle"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_regs.message", "u_regs.message_errors"]
+reason = "a status message and its error events are held from the request toggle until the acknowledge, and the register side takes them only on a request event from u_req_sync (through u_capture_gate and the error set)"
+
+# Reset pins
+# Each reset is synchronized into both domains, and only the first stages of
+# those four synchronizers load the pins.
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+to = ["u_regs.u_core_reset_sync.stage1"]
+modes = ["func"]
+reason = "core reset, asynchronous at the pin, synchronized into clk"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+to = ["u_regs.u_core_reset_reg_sync.stage1"]
+modes = ["func"]
+reason = "core reset, asynchronous at the pin, synchronized into reg_clk so the register side masks its detector and shows CORE_RESET"
+
+[[crossing]]
+scheme = "reset"
+from = ["reg_rst_n"]
+to = ["u_regs.u_reg_reset_sync.stage1"]
+modes = ["func"]
+reason = "register port reset, asynchronous at the pin, synchronized into reg_clk"
+
+[[crossing]]
+scheme = "reset"
+from = ["reg_rst_n"]
+to = ["u_regs.u_reg_reset_core_sync.stage1"]
+modes = ["func"]
+reason = "register port reset, asynchronous at the pin, synchronized into clk so the core masks its detector"
+
+# Unread inputs
+[[allow]]
+what = "unread_input"
+names = ["scan_mode"]
+reason = "scan_mode is declared for the test controller, and nothing in the block reads it. scan_en alone switches the scan flops and clock gates"
+
+[[allow]]
+what = "unread_input"
+names = ["reg_addr[0]", "reg_addr[1]"]
+reason = "register addresses are byte addresses of 32-bit registers, so bits 1:0 are ignored"
+
+[[allow]]
+what = "unread_input"
+names = [
+  "reg_wdata[16]", "reg_wdata[17]", "reg_wdata[18]", "reg_wdata[19]", "reg_wdata[20]", "reg_wdata[21]", "reg_wdata[22]", "reg_wdata[23]",
+  "reg_wdata[24]", "reg_wdata[25]", "reg_wdata[26]", "reg_wdata[27]", "reg_wdata[28]", "reg_wdata[29]", "reg_wdata[30]", "reg_wdata[31]",
+]
+reason = "no register has a bit above 15, and write data there is ignored"
 
 # Design review fixes, each removed by one patch
 [[fault]]
