@@ -5,7 +5,7 @@ CONFIG := signoff/laiwu_gemv.toml
 FLOW_WORK ?= build/flow
 PLACED = $(FLOW_WORK)/results/asap7/laiwu_gemv/base/3_place.odb
 
-.PHONY: all ci functional refmodel fourstate early signoff signoff-checks model model-expect-fail clean
+.PHONY: all ci functional refmodel fourstate early signoff signoff-checks signoff-run design-checks scan-shift routed-run model model-expect-fail clean
 
 all: ci
 
@@ -25,21 +25,33 @@ fourstate:
 early:
 	signoff run $(CONFIG) --early $(PLACED) --out build/signoff/early
 
-# Full sign-off from a clean checkout: the flow to GDS, then every check. The
-# checks run in a make of their own, so that all of them report before the
-# target fails.
+# Full sign-off from a clean checkout: the flow to GDS, then every check side
+# by side. The checks run in a make of their own with -k, so that all of them
+# report before the target fails.
 SIGNOFF_FLAGS ?=
+SIGNOFF_JOBS ?= 8
+FINAL = $(FLOW_WORK)/results/asap7/laiwu_gemv/base
 
 signoff:
 	$(MAKE) place floorcheck
 	$(MAKE) flow-final
-	$(MAKE) signoff-checks
+	$(MAKE) -k -j 5 signoff-checks
 
-signoff-checks:
-	status=0; \
-	signoff run $(CONFIG) $(SIGNOFF_FLAGS) --out build/signoff/laiwu_gemv || status=1; \
-	scripts/fourstate.sh || status=1; \
-	exit $$status
+signoff-checks: signoff-run design-checks scan-shift routed-run fourstate
+
+signoff-run:
+	signoff run $(CONFIG) $(SIGNOFF_FLAGS) --out build/signoff/laiwu_gemv -j $(SIGNOFF_JOBS)
+
+# Clock tree, Vt share and utilization of the final database
+design-checks:
+	scripts/design_checks.sh $(FINAL)/6_final.odb build/clockcheck
+
+scan-shift:
+	scripts/scan_shift.sh $(FINAL)/6_final.v
+
+# The sustained workload on the routed netlist, against the chunk bound
+routed-run:
+	scripts/routed_run.sh $(FINAL)/6_final.v
 
 # Murphi models, outside CI
 model:

@@ -21,7 +21,7 @@ FLOW_LOGS = $(abspath $(FLOW_WORK))/logs/asap7/laiwu_gemv/base
 FLOW_SLOW_LIBS = $(shell $(FLOW_MAKE) -s print-SLOW_LIB_FILES | sed -n 's/^SLOW_LIB_FILES: //p')
 FLOW_OPENROAD = openroad -exit -no_init -threads $(FLOW_CORES)
 
-.PHONY: flow-synth flow-floorplan place flow-final floorcheck floorcheck-case flow-gate flow-clean
+.PHONY: flow-synth flow-floorplan place flow-final flow-eco floorcheck floorcheck-case flow-gate flow-clean
 
 # Stages
 flow-synth:
@@ -39,6 +39,20 @@ place:
 # Clock tree, routing, fill, final report and GDS
 flow-final:
 	$(FLOW_MAKE) finish
+
+# ECO on the routed database, as a flow variant of its own: timing repair
+# against extracted parasitics, incremental routing, then the flow's fill,
+# final report and GDS
+FLOW_ECO_RESULTS = $(abspath $(FLOW_WORK))/results/asap7/laiwu_gemv/eco
+
+flow-eco:
+	mkdir -p $(FLOW_ECO_RESULTS)
+	cp $(FLOW_RESULTS)/5_route.odb $(FLOW_RESULTS)/5_route.sdc $(FLOW_ECO_RESULTS)/
+	rm -f $(FLOW_ECO_RESULTS)/6_*
+	$(FLOW_MAKE) FLOW_VARIANT=eco run RUN_SCRIPT=$(FLOW_ROOT)/flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco
+	grep -q "^After the ECO" $(abspath $(FLOW_WORK))/logs/asap7/laiwu_gemv/eco/5_4_eco.log
+	$(FLOW_MAKE) FLOW_VARIANT=eco do-finish do-gds
+	test -s $(FLOW_ECO_RESULTS)/6_final.gds
 
 # Floorplan and scan targets on the placed design
 floorcheck:
