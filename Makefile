@@ -5,7 +5,7 @@ CONFIG := signoff/laiwu_gemv.toml
 FLOW_WORK ?= build/flow
 PLACED = $(FLOW_WORK)/results/asap7/laiwu_gemv/base/3_place.odb
 
-.PHONY: all ci functional refmodel fourstate early signoff signoff-checks signoff-run design-checks scan-shift routed-run model model-expect-fail clean
+.PHONY: all ci functional refmodel fourstate early signoff signoff-checks signoff-run design-checks scan-shift routed-run xbar-report model model-expect-fail clean
 
 all: ci
 
@@ -35,9 +35,9 @@ FINAL = $(FLOW_WORK)/results/asap7/laiwu_gemv/base
 signoff:
 	$(MAKE) place floorcheck
 	$(MAKE) flow-final
-	$(MAKE) -k -j 5 signoff-checks
+	$(MAKE) -k -j 6 signoff-checks
 
-signoff-checks: signoff-run design-checks scan-shift routed-run fourstate
+signoff-checks: signoff-run design-checks scan-shift routed-run fourstate xbar-report
 
 signoff-run:
 	signoff run $(CONFIG) $(SIGNOFF_FLAGS) --out build/signoff/laiwu_gemv -j $(SIGNOFF_JOBS)
@@ -48,6 +48,11 @@ design-checks:
 
 scan-shift:
 	scripts/scan_shift.sh $(FINAL)/6_final.v
+
+# The crossbar's worst setup slack and peak congestion, for the run record
+xbar-report:
+	XBAR_DB=$(FINAL)/6_final.odb XBAR_SPEF=$(FINAL)/6_final.spef \
+		openroad -exit -no_init -threads 3 scripts/xbar_report.tcl
 
 # The sustained workload on the routed netlist, against the chunk bound
 routed-run:
