@@ -40,6 +40,9 @@ foreach inst [$block getInsts] {
 # Repair
 remove_fillers
 global_route -start_incremental
+# Sign-off reads slews a little above the flow's estimates, so slew and
+# capacitance get a margin here
+repair_design -slew_margin 10 -cap_margin 10
 repair_timing_helper
 detailed_placement
 check_placement -verbose

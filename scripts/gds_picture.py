@@ -13,9 +13,25 @@ view = lay.LayoutView()
 view.load_layout(gds_file, True)
 view.load_layer_props(lyp_file)
 view.max_hier()
-view.set_config("background-color", "#ffffff")
+
+# Signal layers only: the M8 and M9 straps would cover the whole block, and
+# the cells' own layers below M2 add nothing at this scale
+shown = {"M2": 0x3050ff, "M3": 0xff3030, "M4": 0x30d050, "M5": 0xffd020, "M6": 0xd040ff, "M7": 0x30e0e0}
+layer = view.begin_layers()
+while not layer.at_end():
+    props = layer.current()
+    words = props.name.split()
+    props.visible = len(words) == 5 and words[3] in shown and words[4] == "drawing"
+    if props.visible:
+        props.fill_color = shown[words[3]]
+        props.frame_color = shown[words[3]]
+        props.dither_pattern = 0
+    view.set_layer_properties(layer, props)
+    layer.next()
+view.set_config("background-color", "#000000")
 view.set_config("grid-visible", "false")
 view.set_config("text-visible", "false")
+view.set_config("cell-box-flag", "false")
 view.zoom_fit()
 
 # The picture keeps the die's aspect ratio
