@@ -40,6 +40,68 @@ foreach inst [$block getInsts] {
 # Repair
 remove_fillers
 global_route -start_incremental
+
+# SRAM clock pins
+# Hung straight on a register's leaf net, an SRAM's clock pin loads that leaf
+# and clocks its registers late (the accumulator's partner leaf held eleven
+# port registers 40 to 50 ps after the mean). Each SRAM gets a buffer of its
+# own on that leaf, which also clocks it a little later for its input hold.
+set sram_index 0
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} {
+    continue
+  }
+  set clock_pin [$inst findITerm clk]
+  if {$clock_pin eq "NULL" || [$clock_pin getNet] eq "NULL"} {
+    continue
+  }
+  lassign [$clock_pin getAvgXY] found pin_x pin_y
+  insert_buffer -buffer_cell BUFx4_ASAP7_75t_L \
+    -load_pins [get_pins "[$inst getName]/clk"] \
+    -location [list [ord::dbu_to_microns $pin_x] [ord::dbu_to_microns $pin_y]] \
+    -buffer_name sram_clock_buffer_$sram_index -net_name sram_clock_$sram_index
+  incr sram_index
+}
+utl::info FLW 61 "$sram_index SRAM clock pins buffered"
+
+# Clock slew
+# Sign-off holds clock pins to 60 ps at TT, which is about 85 ps at SS, and
+# a few leaf nets exceed it. Their drivers are upsized one step until every
+# clock pin sees at most 80 ps at SS.
+set next_size {
+  BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L
+  BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L
+  BUFx12_ASAP7_75t_L BUFx16f_ASAP7_75t_L
+  ICGx1_ASAP7_75t_L ICGx2_ASAP7_75t_L
+  ICGx2_ASAP7_75t_L ICGx3_ASAP7_75t_L
+  ICGx3_ASAP7_75t_L ICGx4_ASAP7_75t_L
+}
+for {set pass 0} {$pass < 3} {incr pass} {
+  set drivers [dict create]
+  foreach pin [get_pins -hierarchical */CLK] {
+    if {[sta::time_ui_sta [get_property $pin slew_max]] * 1e12 <= 80.0} {
+      continue
+    }
+    set net [[sta::sta_to_db_pin $pin] getNet]
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        dict set drivers [[$iterm getInst] getName] [$iterm getInst]
+      }
+    }
+  }
+  if {![dict size $drivers]} {
+    break
+  }
+  dict for {name driver} $drivers {
+    set master [[$driver getMaster] getName]
+    if {[dict exists $next_size $master]} {
+      $driver swapMaster [[ord::get_db] findMaster [dict get $next_size $master]]
+      utl::info FLW 62 "$name upsized from $master for clock slew"
+    } else {
+      utl::warn FLW 63 "$name ($master) drives a clock pin over 80 ps and has no larger size here"
+    }
+  }
+}
 # Sign-off reads slews a little above the flow's estimates, so slew and
 # capacitance get a margin here
 repair_design -slew_margin 10 -cap_margin 10

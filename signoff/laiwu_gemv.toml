@@ -38,22 +38,35 @@ stage = "layout"
 reason = "scan chains are stitched by the flow after global placement"
 
 # IR feed points
-# The chip's bumps land on M9 on a 50 um grid for each rail, the VSS grid
-# offset by 25 um in x and y from the VDD one. Each point is a bump's centre
-# moved onto the nearest M9 strap of its rail; the straps repeat every 5 um
-# from the core's west edge, so the points hold for the frozen outline.
+# Written by scripts/bump_sources.py: the bumps on a 50 um grid for each
+# rail, each feeding the M9 straps of its rail under its 16 um pad. The
+# bump over the accumulator has no strap under it and feeds nothing.
 [power]
 sources.VDD = [
-  ["M9", 12.08, 5.7], ["M9", 62.08, 5.7], ["M9", 112.08, 5.7], ["M9", 162.08, 5.7],
-  ["M9", 212.08, 5.7], ["M9", 262.08, 5.7], ["M9", 312.08, 5.7], ["M9", 362.08, 5.7],
-  ["M9", 12.08, 55.7], ["M9", 62.08, 55.7], ["M9", 112.08, 55.7], ["M9", 162.08, 55.7],
-  ["M9", 212.08, 55.7], ["M9", 262.08, 55.7], ["M9", 312.08, 55.7], ["M9", 362.08, 55.7],
+  ["M9", 7.08, 5.70], ["M9", 12.08, 5.70], ["M9", 17.08, 5.70], ["M9", 57.08, 5.70],
+  ["M9", 62.08, 5.70], ["M9", 67.08, 5.70], ["M9", 107.08, 5.70], ["M9", 112.08, 5.70],
+  ["M9", 117.08, 5.70], ["M9", 157.08, 5.70], ["M9", 162.08, 5.70], ["M9", 167.08, 5.70],
+  ["M9", 207.08, 5.70], ["M9", 212.08, 5.70], ["M9", 217.08, 5.70], ["M9", 257.08, 5.70],
+  ["M9", 262.08, 5.70], ["M9", 267.08, 5.70], ["M9", 307.08, 5.70], ["M9", 312.08, 5.70],
+  ["M9", 317.08, 5.70], ["M9", 7.08, 55.70], ["M9", 12.08, 55.70], ["M9", 17.08, 55.70],
+  ["M9", 57.08, 55.70], ["M9", 62.08, 55.70], ["M9", 67.08, 55.70], ["M9", 107.08, 55.70],
+  ["M9", 112.08, 55.70], ["M9", 117.08, 55.70], ["M9", 157.08, 55.70], ["M9", 162.08, 55.70],
+  ["M9", 167.08, 55.70], ["M9", 207.08, 55.70], ["M9", 212.08, 55.70], ["M9", 217.08, 55.70],
+  ["M9", 257.08, 55.70], ["M9", 262.08, 55.70], ["M9", 267.08, 55.70], ["M9", 307.08, 55.70],
+  ["M9", 312.08, 55.70], ["M9", 317.08, 55.70],
 ]
 sources.VSS = [
-  ["M9", 39.58, 30.7], ["M9", 89.58, 30.7], ["M9", 139.58, 30.7], ["M9", 189.58, 30.7],
-  ["M9", 239.58, 30.7], ["M9", 289.58, 30.7], ["M9", 339.58, 30.7],
-  ["M9", 39.58, 80.7], ["M9", 89.58, 80.7], ["M9", 139.58, 80.7], ["M9", 189.58, 80.7],
-  ["M9", 239.58, 80.7], ["M9", 289.58, 80.7], ["M9", 339.58, 80.7],
+  ["M9", 34.58, 30.70], ["M9", 39.58, 30.70], ["M9", 44.58, 30.70], ["M9", 84.58, 30.70],
+  ["M9", 89.58, 30.70], ["M9", 94.58, 30.70], ["M9", 134.58, 30.70], ["M9", 139.58, 30.70],
+  ["M9", 144.58, 30.70], ["M9", 184.58, 30.70], ["M9", 189.58, 30.70], ["M9", 194.58, 30.70],
+  ["M9", 234.58, 30.70], ["M9", 239.58, 30.70], ["M9", 244.58, 30.70], ["M9", 284.58, 30.70],
+  ["M9", 289.58, 30.70], ["M9", 294.58, 30.70], ["M9", 334.58, 30.70], ["M9", 339.58, 30.70],
+  ["M9", 344.58, 30.70], ["M9", 34.58, 80.70], ["M9", 39.58, 80.70], ["M9", 44.58, 80.70],
+  ["M9", 84.58, 80.70], ["M9", 89.58, 80.70], ["M9", 94.58, 80.70], ["M9", 134.58, 80.70],
+  ["M9", 139.58, 80.70], ["M9", 144.58, 80.70], ["M9", 184.58, 80.70], ["M9", 189.58, 80.70],
+  ["M9", 194.58, 80.70], ["M9", 234.58, 80.70], ["M9", 239.58, 80.70], ["M9", 244.58, 80.70],
+  ["M9", 284.58, 80.70], ["M9", 289.58, 80.70], ["M9", 294.58, 80.70], ["M9", 334.58, 80.70],
+  ["M9", 339.58, 80.70], ["M9", 344.58, 80.70],
 ]
 
 # Crossings between clk and reg_clk
