@@ -10,8 +10,13 @@ set block [ord::get_db_block]
 # The macros' M8 and M9 straps need a resistance before extraction reads them
 set_layer_rc -layer M8 -resistance 8.4e-3
 set_layer_rc -layer M9 -resistance 8.9e-3
+# One set of rules serves both corners, and each corner reads the SPEF
+# itself, since a single read leaves the fast corner's hold a few ps off
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $::env(RCX_RULES)
+write_spef $::env(RESULTS_DIR)/5_4_eco_before.spef
+read_spef -corner slow $::env(RESULTS_DIR)/5_4_eco_before.spef
+read_spef -corner fast $::env(RESULTS_DIR)/5_4_eco_before.spef
 puts "Before the ECO"
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
@@ -45,7 +50,8 @@ global_route -start_incremental
 # Hung straight on a register's leaf net, an SRAM's clock pin loads that leaf
 # and clocks its registers late (the accumulator's partner leaf held eleven
 # port registers 40 to 50 ps after the mean). Each SRAM gets a buffer of its
-# own on that leaf, which also clocks it a little later for its input hold.
+# own on that leaf. The buffer clocks the SRAM later, so its inputs need more
+# hold delay, which the hold repair below adds.
 set sram_index 0
 foreach inst [$block getInsts] {
   if {![[$inst getMaster] isBlock]} {
@@ -160,6 +166,9 @@ check_placement -verbose
 
 # Figures after
 extract_parasitics -ext_model_file $::env(RCX_RULES)
+write_spef $::env(RESULTS_DIR)/5_4_eco_after.spef
+read_spef -corner slow $::env(RESULTS_DIR)/5_4_eco_after.spef
+read_spef -corner fast $::env(RESULTS_DIR)/5_4_eco_after.spef
 puts "After the ECO"
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
