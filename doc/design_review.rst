@@ -19,9 +19,9 @@ cell counts are taken from the run records in ``runs/``.
 Thirteen fixes can be taken out by a patch in ``tests/faults/``, named in
 the last column. Each patch is a ``[[fault]]`` of ``signoff/laiwu_gemv.toml``
 and must make the bench fail, and ``signoff run signoff/laiwu_gemv.toml
---only faults`` passed 13 of 13. Timing figures so far come from the trial
-placement (run P2), with placement parasitics and ideal clocks. Nothing has
-been routed yet.
+--only faults`` passed 13 of 13, also within the whole sign-off run of run
+P4. Routed figures come from that run's sign-off timing (extracted
+parasitics, SS for setup), on the flow's routed database before the ECO.
 
 .. list-table::
    :header-rows: 1
@@ -106,7 +106,9 @@ been routed yet.
        M3.
      - Setup timing of the ``u_xbar`` paths in the run records, at
        placement and after routing
-     - -0.3 ps at placement (run P2). Routed figure still open.
+     - Run and passing. The block's worst setup path after routing is an
+       X2 path, ``u_xbar.r1_valid[2]`` into bank 6's address, at +1.9 ps
+       (run P4); -0.3 ps at placement (run P2).
    * - DR-7
      - With a read-modify-write for every chunk, job B's sums include job
        A's totals when the two run back to back.
@@ -143,8 +145,9 @@ been routed yet.
      - Port timing per interface in the run records, judged after clock
        tree synthesis, because the insertion delay of the port register
        comes out of the placement figure
-     - +194.5 ps at placement with ideal clocks (run P2). Figure after clock
-       tree synthesis still open.
+     - Run and passing. After routing, the worst output of the block at SS
+       is ``outlier_tready`` at +201.8 ps, so ``act_tready`` has at least
+       that (run P4); +194.5 ps at placement (run P2).
    * - DR-11
      - About 3,700 hold buffers on SRAM write-side inputs and 600 clock cells
        were missing from the cell estimate, so 16 lanes would place about
@@ -153,8 +156,9 @@ been routed yet.
      - Hold and clock cells added to the estimate. LANES is chosen on the
        final placed count.
      - Cell counts at synthesis and placement in the run records
-     - 63,982 cells at synthesis and 68,250 placed instances (run P2). Final
-       count after repair, hold and clock cells still open.
+     - Run. 63,982 cells at synthesis, 68,250 placed instances (run P2) and
+       76,962 standard cells after routing, with 7,980 hold buffers and
+       the clock tree (run P4, taps and fill not counted).
    * - R2-1
      - Rows two chunks ahead when R is small. With R = 4 and 16 lanes, lane
        0 finishes its row of chunk c while lane 3 is still looking up. Lane

@@ -60,3 +60,15 @@ own file.
      - not recorded
      - -1.1
      - no overflow; M2 31.3%, M3 27.1%
+   * - `P4 <P4_full.rst>`_
+     - b42997f (flow), checks and ECO stage up to cc40eee
+     - routed, GDS, whole sign-off run (before the ECO)
+     - +1.9
+     - 0
+     - -8.3 (55 endpoints)
+     - 0
+     - 0 router violations; sign-off DRC and LVS pass
+     - 76,962 standard cells
+     - 10,844
+     - +1.9 (X2 into bank 6)
+     - peak 80.5% on M4 above banks 3 and 4

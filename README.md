@@ -2,33 +2,37 @@
 
 laiwu-gemv is a codebook-lookup GEMV engine with sparse outlier correction for an LLM decode accelerator. Weights arrive as 8-bit indices into a 256-entry codebook of four-element INT8 centroids. For every 64-column chunk the engine builds a table of all 4,096 subvector-centroid dot products (INT16, saturated), and twelve lookup lanes then fetch each row's 16 entries from eight table banks through an allocator and crossbar, merging requests for the same word. An outlier unit adds INT16 residual times activation for sparse triples, and row sums accumulate across chunks in saturating INT32. The block is hardened flat in ASAP7 at 1.2 GHz (833 ps) with ten SRAM macros.
 
-![Trial placement, instance boxes by unit](doc/figures/placement.png)
+![Routed layout of run P4, M2 to M7](doc/figures/layout.png)
 
-Trial placement of run P2 (commit e8075c6). Dark grey: SRAM macros (codebook west, eight table banks in the middle, accumulator east). Blue: lookup lanes. Red: `u_xbar`. Dark green: table builder. Light green: activation buffer. Orange: bank wrappers. Brown: accumulator. Cyan and pink: register interface and sequencer. Light grey: logic cells, whose names do not keep their unit after flattening. Drawn by `scripts/layout_picture.tcl` and `scripts/layout_picture.py`.
+The routed block of run P4 (372.06 x 86.40 um), signal layers only: M2 blue, M3 red, M4 green, M5 yellow, M6 violet, M7 cyan. The codebook store is the dark block in the west, the eight table banks stand in a row in the middle with the crossbar's wiring above them, and the accumulator is at the east end. Drawn from the GDS by `scripts/gds_picture.py`.
 
-**Status: not signed off.** The full-size RTL passes its testbench, mutants, coverage and the deliberate-fault list, and the design is placed on the designed floorplan within the placement goal. A first clock tree and global route (run P3) reached -50.5 ps setup and +7.5 ps hold with no overflow, but the tree is far from the plan (about 400 ps insertion, 202 ps skew), and detailed routing was stopped unfinished. Routing, GDS and the whole sign-off run have not been done, and RTL freeze has not been declared.
+**Status: not signed off.** RTL freeze is declared: the frozen RTL is rtl/ as of commit 05f17ef, and the outline was set from it at the starting utilization of 46% (core 369.900 x 84.240 um, die 372.060 x 86.400 um, 32,146.0 um2). `make signoff` has run once from a clean checkout to a routed GDS with no router violations, and a whole `signoff run` in both modes gave `SIGNOFF FAIL`: 24 checks passed, and ir, slack (hold), clocks and electrical failed. Each miss is listed in signoff/pending with its figure. Setup passes at every corner in both modes.
 
 ## Targets and measured results
 
-Figures come from commit e8075c6 (placement run P2, see [runs/](runs/README.rst)) and from the functional sign-off run of the same RTL (commit 05f17ef and later bench commits). Placement figures use placement parasitics and ideal clocks, so they are estimates; the SRAM timing rests on typical-only Liberty with a 10% derate.
+Measured figures come from run P4 ([runs/P4_full.rst](runs/P4_full.rst)): `make signoff` in a clean clone of commit b42997f, with the sign-off configuration and the project's checks of the later commits up to cc40eee, on the flow's routed database before the ECO. Timing is sign-off's own (extracted parasitics, 5% OCV, both modes, SS, TT and FF). Figures that involve the SRAMs rest on their typical-only Liberty with a 10% derate, so they are estimates.
 
-| target (specification) | limit | measured | state |
+| target (specification) | limit | measured (P4) | state |
 |---|---|---|---|
-| Function, bit-exact against the model | testbench passes | 12 of 12 runs pass (`signoff --only bench`) | met |
-| Mutants | 26 of 30, 14 of 20 in control | 28 of 30, 19 of 20 | met |
-| Coverage | 90% lines and branches | 100% of 853 lines, 100% of 302 branches | met |
-| Review fixes each caught by the bench | every patch in tests/faults/ | 13 of 13 (`signoff --only faults`) | met |
-| Chunk cycles, 1,024 x 64, random indices, 1% outliers | 600 + 44,800/12 = 4,333 | 3,312 (bench workload, RTL) | met on RTL; routed netlist not run |
+| Function, bit-exact against the model | testbench passes | 12 of 12 runs on RTL; all 12 on the synthesized and the routed netlist from four starts each (`gatesim`) | met |
+| Mutants | 26 of 30, 14 of 20 in control | passed (3 survivors noted) | met |
+| Coverage | 90% lines and branches | 100% of lines and branches | met |
+| Review fixes each caught by the bench | every patch in tests/faults/ | 13 of 13 | met |
+| Chunk cycles, 1,024 x 64, random indices, 1% outliers | 600 + 44,800/12 = 4,333 | 3,312 on RTL and on the routed netlist (`scripts/routed_run.sh`) | met |
 | Lanes | 12 to 18 | 12 | met |
-| Lookup latency, first-time grant into the running sum | 5 cycles | 4 cycles (lane assertion, Murphi model) | met |
-| Setup at SS, 0.63 V, 100 C, 5% OCV, 25 ps uncertainty | 0 ps | -38.5 ps at placement before repair (TNS -2.16 ns); -50.5 ps at global route (P3) | open (placement goal of -42 ps met) |
-| Hold at SS and FF, 8 ps uncertainty | 0 ps | +7.5 ps at FF after the tree and global route (P3), with 10,717 hold buffers | open until routed |
-| Port budgets (index 330, act and outlier 415, result 375, register 2,750 ps) | met | act_tready +192.6 ps at global route (P3), against the mean clock arrival | open until routed |
-| SLVT share | at most 28% of cells | 13.6% at placement (9,250 of 68,240 cells) | met at placement; final figure open |
-| Starting utilization | 46% | 47% after placement (core 390.10 x 84.24 um) | met |
-| Static IR drop per rail | at most 3% | not run | open |
-| DRC, LVS, antenna | clean | not run | open |
-| Crossbar worst setup slack and congestion in its region | recorded per run | -0.3 ps at placement (P2), -1.1 ps at global route (P3); no overflow (peak usage in the region not measured) | recorded |
+| Setup at SS, 0.63 V, 100 C, 5% OCV, 25 ps uncertainty | 0 ps | +1.9 ps (crossbar request into a bank address) | met |
+| Hold at SS, TT and FF, 8 ps uncertainty | 0 ps | -8.3 ps at FF on 55 bank write-data pins into the SRAMs | open (ECO) |
+| Port budgets (index 330, act and outlier 415, result 375, register 2,750 ps) | met | all met; outlier_tready +201.8 ps at SS | met |
+| Port-register skew (sign-off) | within 41.65 ps of the mean | 52.5 ps at SS, 44.6 ps at TT (accumulator clock pin on a port leaf) | open (ECO) |
+| Clock-pin slew at TT | 60 ps | 77.8 ps on seven register clock pins | open (ECO) |
+| Data slew | 320 ps (Liberty) | 348 ps at one pin | open (ECO) |
+| Clock aims: insertion at port registers, spread, slew | about 200 ps, 30 ps, 60 ps at TT | mean 253 ps at TT (343 at SS), spread 60 ps at TT, 77.8 ps | open |
+| SLVT share | at most 28% of cells | 13.3% (10,206 of 76,962) | met |
+| Starting utilization | 46% | 45.99% | met |
+| Static IR drop per rail | at most 3% | VDD 4.34% (accumulator), VSS 3.25% (bank 3), bumps every 50 um with 16 um pads | open (grid) |
+| DRC, LVS, antenna | clean | router 0 violations; sign-off DRC and LVS pass; ASAP7 has no antenna rules | met |
+| Scan shift through every chain | all chains | 8 of 8 chains pass on the routed netlist (`scripts/scan_shift.sh`) | met |
+| Crossbar worst setup slack and congestion in its region | recorded per run | +1.9 ps; peak routing use 80.5% on M4, above banks 3 and 4 | recorded |
 
 ## Layout of the repository
 
@@ -38,8 +42,8 @@ Figures come from commit e8075c6 (placement run P2, see [runs/](runs/README.rst)
 | tb/ | the self-checking top-level testbench and a four-state reset bench |
 | model/ | the bit-exact reference model (Python) and the Murphi models of the lookup protocol |
 | constraints/ | one SDC per mode, `func` and `shift` |
-| flow/ | ORFS configuration and the floorplan, pin, macro and power-grid hooks |
-| scripts/ | scan swap and stitch, the flow gate, the floorplan check, the four-state script, the layout picture |
+| flow/ | ORFS configuration and the floorplan, pin, macro, power-grid, clock-tree and ECO hooks |
+| scripts/ | scan swap and stitch, the flow gate, the floorplan check, the project's own sign-off scripts (scan shift, routed workload, clock, Vt and utilization, crossbar figures, four-state), the IR feed points and the layout pictures |
 | signoff/ | sign-off configuration (`laiwu_gemv.toml`) and the locked limits |
 | doc/ | specification, interface, design review table, integration notes |
 | runs/ | the runs table and a record of each run that decided something |
@@ -56,5 +60,7 @@ The test command, which CI runs (`.ci/run` installs what it uses and calls it):
     make ci
 
 It runs `signoff run signoff/laiwu_gemv.toml --only lock,design,bench,mutants,coverage`, the reference model's unit tests, the four-state reset check (`scripts/fourstate.sh`), the flow from synthesis through global and detailed placement with its gate (unmatched constraints, unconstrained endpoints, illegal placement, open supplies, in both modes), the floorplan and scan check and its failing case, and `signoff run --early` on the placed database. It takes about 30 minutes on 8 cores.
+
+`make signoff` rebuilds everything from a clean checkout: the flow to a routed GDS (`make place floorcheck`, `make flow-final`), the ECO on the routed database (`make flow-eco`), then, side by side, `signoff run signoff/laiwu_gemv.toml` with every check (`make signoff-run`) and the project's own checks: `make design-checks` (clock insertion, port-register spread and clock slew at every tree pin in both modes at SS, TT and FF, SLVT share and utilization), `make scan-shift` (a flush and a random pattern through all eight chains of the final netlist), `make routed-run` (the sustained workload on the final netlist against the chunk bound), `make fourstate` and `make xbar-report` (the crossbar's worst setup slack and peak congestion for the run record). It fails when any of them fails. The flow to GDS takes about 4 hours on 8 threads, most of it in detailed routing (2 h 26 min in P4), and the checks about 20 minutes.
 
 Other targets: `make model` (Murphi models, about 4 minutes at 6 threads), `make model-expect-fail` (the variants without the dispatch and vector rules must fail), `make place`, `make floorcheck`. Results go to build/, which may be a link to a cache folder.
