@@ -25,17 +25,16 @@ fourstate:
 early:
 	signoff run $(CONFIG) --early $(PLACED) --out build/signoff/early
 
-# Full sign-off from a clean checkout: the flow to GDS, the ECO on the routed
-# database, then every check side by side. The checks run in a make of their own with -k, so that all of them
+# Full sign-off from a clean checkout: the flow to GDS, then every check side
+# by side. The checks run in a make of their own with -k, so that all of them
 # report before the target fails.
 SIGNOFF_FLAGS ?=
 SIGNOFF_JOBS ?= 8
-FINAL = $(FLOW_WORK)/results/asap7/laiwu_gemv/eco
+FINAL = $(FLOW_WORK)/results/asap7/laiwu_gemv/base
 
 signoff:
 	$(MAKE) place floorcheck
 	$(MAKE) flow-final
-	$(MAKE) flow-eco
 	$(MAKE) -k -j 6 signoff-checks
 
 signoff-checks: signoff-run design-checks scan-shift routed-run fourstate xbar-report

@@ -21,7 +21,7 @@ the last column. Each patch is a ``[[fault]]`` of ``signoff/laiwu_gemv.toml``
 and must make the bench fail, and ``signoff run signoff/laiwu_gemv.toml
 --only faults`` passed 13 of 13, also within the whole sign-off run of run
 P4. Routed figures come from that run's sign-off timing (extracted
-parasitics, SS for setup), on the flow's routed database before the ECO.
+parasitics, SS for setup), on the flow's routed database.
 
 .. list-table::
    :header-rows: 1

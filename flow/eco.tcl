@@ -43,18 +43,7 @@ foreach inst [$block getInsts] {
 }
 
 # Repair
-# The router needs a global route of the whole block to start from: begun
-# without one, its incremental pass spent over 25 minutes in maze routing of
-# the changed nets.
 remove_fillers
-if {[env_var_exists_and_non_empty FASTROUTE_TCL]} {
-  source $::env(FASTROUTE_TCL)
-} else {
-  set_global_routing_layer_adjustment $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) $::env(ROUTING_LAYER_ADJUSTMENT)
-  set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
-}
-pin_access
-global_route {*}$::env(GLOBAL_ROUTE_ARGS)
 global_route -start_incremental
 
 # SRAM clock pins

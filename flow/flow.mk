@@ -42,7 +42,8 @@ flow-final:
 
 # ECO on the routed database, as a flow variant of its own: timing repair
 # against extracted parasitics, incremental routing, then the flow's fill,
-# final report and GDS
+# final report and GDS. Not part of make signoff yet: on run P4 its
+# incremental global route did not finish.
 FLOW_ECO_RESULTS = $(abspath $(FLOW_WORK))/results/asap7/laiwu_gemv/eco
 
 flow-eco:

@@ -99,12 +99,43 @@ to the power grid and a new run from the floorplan.
 ECO
 ===
 
-``flow/eco.tcl`` (``make flow-eco``) takes the routed database, extracts it
-and reads the SPEF back for each corner (its view then equals sign-off's:
-+1.9 ps setup and -8.3 ps hold), gives each SRAM clock pin a buffer of its
-own, upsizes the drivers of clock nets over 80 ps of slew at SS, repairs
-slew and capacitance with a 10% margin and hold with the flow's 10 ps
-margin, routes the changed nets again and makes the fill, final report and
-GDS as the flow variant ``eco``. A first attempt extracted without reading
-the SPEF back, so the timer had no parasitics and repaired 1,838 hold
-endpoints against wire-load models. It was stopped and is not used.
+``flow/eco.tcl`` (``make flow-eco``) is meant to mend these misses on the
+routed database. It extracts the database and reads the SPEF back for each
+corner, so that its view equals sign-off's (+1.9 ps setup and -8.3 ps
+hold, as read in the ECO session), gives each SRAM clock pin a buffer of
+its own, upsizes the drivers of clock nets over 80 ps of slew at SS,
+repairs slew and capacitance with a 10% margin and hold with the flow's
+10 ps margin, routes the changed nets again and makes the fill, final
+report and GDS as the flow variant ``eco``.
+
+It did not finish, so ``make signoff`` does not include it and every
+figure above is from the database before it. Three attempts were stopped:
+
+* The first extracted without reading the SPEF back. The timer then had no
+  parasitics (``[WARNING EST-0027] no estimated parasitics. Using wire load
+  models.``), read -29.9 ps of hold and repaired 1,838 endpoints. It was
+  stopped once this was seen.
+* The second, with the SPEF read back, inserted the 10 SRAM clock buffers,
+  14 slew buffers and 1,621 hold buffers (the SRAM clock buffers make the
+  SRAM input hold harder), moved 5,894 cells and left 7,920 nets to route
+  again. Its ``global_route -end_incremental`` was still maze routing after
+  25 minutes.
+* The third routed the whole block globally first, which routed no net
+  (``[INFO GRT-0014] Routed nets: 0``, since every net had wires), and its
+  incremental pass again stayed in maze routing for over 10 minutes.
+
+The global router seems to count the routed wires of the unchanged nets
+against its derated capacity, so the changed nets never fit. The next step
+is a global route with ``-allow_congestion`` after the changed nets lose
+their wires, or an ECO that keeps to the hold buffers and the clock
+drivers.
+
+Next
+====
+
+* The ECO stage, to close hold, clock slew, port skew and data slew.
+* The power grid: M9 over the accumulator and a stronger connection of the
+  banks, then a run from the floorplan.
+* A clock spine of our own, for the insertion aim (253 ps mean at TT).
+* Fewer hold buffers: after the tree, 3,708 of P4's hold chains ended at scan inputs, which
+  the flow repairs with a 10 ps margin on top of the 8 ps uncertainty.

@@ -61,8 +61,8 @@ own file.
      - -1.1
      - no overflow; M2 31.3%, M3 27.1%
    * - `P4 <P4_full.rst>`_
-     - b42997f (flow), checks and ECO stage up to cc40eee
-     - routed, GDS, whole sign-off run (before the ECO)
+     - b42997f (flow), checks up to cc40eee
+     - routed, GDS, whole sign-off run (ECO stage did not finish)
      - +1.9
      - 0
      - -8.3 (55 endpoints)

@@ -1,13 +1,11 @@
 include = "signoff/laiwu_gemv.limits.toml"
 design = "design.json"
 
-# The final database is the ECO variant's, the synthesized netlist the
-# flow's own
 [vars]
-results = "build/flow/results/asap7/laiwu_gemv/eco"
+results = "build/flow/results/asap7/laiwu_gemv/base"
 
 [files]
-synth = "build/flow/results/asap7/laiwu_gemv/base/1_2_yosys.v"
+synth = "$results/1_2_yosys.v"
 odb = "$results/6_final.odb"
 gds = "$results/6_final.gds"
 

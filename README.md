@@ -10,7 +10,7 @@ The routed block of run P4 (372.06 x 86.40 um), signal layers only: M2 blue, M3 
 
 ## Targets and measured results
 
-Measured figures come from run P4 ([runs/P4_full.rst](runs/P4_full.rst)): `make signoff` in a clean clone of commit b42997f, with the sign-off configuration and the project's checks of the later commits up to cc40eee, on the flow's routed database before the ECO. Timing is sign-off's own (extracted parasitics, 5% OCV, both modes, SS, TT and FF). Figures that involve the SRAMs rest on their typical-only Liberty with a 10% derate, so they are estimates.
+Measured figures come from run P4 ([runs/P4_full.rst](runs/P4_full.rst)): `make signoff` in a clean clone of commit b42997f, with the sign-off configuration and the project's checks of the later commits up to cc40eee, on the flow's routed database. Timing is sign-off's own (extracted parasitics, 5% OCV, both modes, SS, TT and FF). Figures that involve the SRAMs rest on their typical-only Liberty with a 10% derate, so they are estimates.
 
 | target (specification) | limit | measured (P4) | state |
 |---|---|---|---|
@@ -21,11 +21,11 @@ Measured figures come from run P4 ([runs/P4_full.rst](runs/P4_full.rst)): `make 
 | Chunk cycles, 1,024 x 64, random indices, 1% outliers | 600 + 44,800/12 = 4,333 | 3,312 on RTL and on the routed netlist (`scripts/routed_run.sh`) | met |
 | Lanes | 12 to 18 | 12 | met |
 | Setup at SS, 0.63 V, 100 C, 5% OCV, 25 ps uncertainty | 0 ps | +1.9 ps (crossbar request into a bank address) | met |
-| Hold at SS, TT and FF, 8 ps uncertainty | 0 ps | -8.3 ps at FF on 55 bank write-data pins into the SRAMs | open (ECO) |
+| Hold at SS, TT and FF, 8 ps uncertainty | 0 ps | -8.3 ps at FF on 55 bank write-data pins into the SRAMs | open |
 | Port budgets (index 330, act and outlier 415, result 375, register 2,750 ps) | met | all met; outlier_tready +201.8 ps at SS | met |
-| Port-register skew (sign-off) | within 41.65 ps of the mean | 52.5 ps at SS, 44.6 ps at TT (accumulator clock pin on a port leaf) | open (ECO) |
-| Clock-pin slew at TT | 60 ps | 77.8 ps on seven register clock pins | open (ECO) |
-| Data slew | 320 ps (Liberty) | 348 ps at one pin | open (ECO) |
+| Port-register skew (sign-off) | within 41.65 ps of the mean | 52.5 ps at SS, 44.6 ps at TT (accumulator clock pin on a port leaf) | open |
+| Clock-pin slew at TT | 60 ps | 77.8 ps on seven register clock pins | open |
+| Data slew | 320 ps (Liberty) | 348 ps at one pin | open |
 | Clock aims: insertion at port registers, spread, slew | about 200 ps, 30 ps, 60 ps at TT | mean 253 ps at TT (343 at SS), spread 60 ps at TT, 77.8 ps | open |
 | SLVT share | at most 28% of cells | 13.3% (10,206 of 76,962) | met |
 | Starting utilization | 46% | 45.99% | met |
@@ -61,6 +61,8 @@ The test command, which CI runs (`.ci/run` installs what it uses and calls it):
 
 It runs `signoff run signoff/laiwu_gemv.toml --only lock,design,bench,mutants,coverage`, the reference model's unit tests, the four-state reset check (`scripts/fourstate.sh`), the flow from synthesis through global and detailed placement with its gate (unmatched constraints, unconstrained endpoints, illegal placement, open supplies, in both modes), the floorplan and scan check and its failing case, and `signoff run --early` on the placed database. It takes about 30 minutes on 8 cores.
 
-`make signoff` rebuilds everything from a clean checkout: the flow to a routed GDS (`make place floorcheck`, `make flow-final`), the ECO on the routed database (`make flow-eco`), then, side by side, `signoff run signoff/laiwu_gemv.toml` with every check (`make signoff-run`) and the project's own checks: `make design-checks` (clock insertion, port-register spread and clock slew at every tree pin in both modes at SS, TT and FF, SLVT share and utilization), `make scan-shift` (a flush and a random pattern through all eight chains of the final netlist), `make routed-run` (the sustained workload on the final netlist against the chunk bound), `make fourstate` and `make xbar-report` (the crossbar's worst setup slack and peak congestion for the run record). It fails when any of them fails. The flow to GDS takes about 4 hours on 8 threads, most of it in detailed routing (2 h 26 min in P4), and the checks about 20 minutes.
+`make signoff` rebuilds everything from a clean checkout: the flow to a routed GDS (`make place floorcheck`, `make flow-final`), then, side by side, `signoff run signoff/laiwu_gemv.toml` with every check (`make signoff-run`) and the project's own checks: `make design-checks` (clock insertion, port-register spread and clock slew at every tree pin in both modes at SS, TT and FF, SLVT share and utilization), `make scan-shift` (a flush and a random pattern through all eight chains of the final netlist), `make routed-run` (the sustained workload on the final netlist against the chunk bound), `make fourstate` and `make xbar-report` (the crossbar's worst setup slack and peak congestion for the run record). It fails when any of them fails. The flow to GDS takes about 4 hours on 8 threads, most of it in detailed routing (2 h 26 min in P4), and the checks about 20 minutes.
+
+`make flow-eco` is the ECO stage for the last timing, slew and clock misses (`flow/eco.tcl`: extraction read back for each corner, a buffer for each SRAM clock pin, clock-driver upsizing, slew and hold repair, incremental routing). It is not part of `make signoff` yet, because on P4's routed database its incremental global route of the 7,920 changed nets did not finish (stopped twice after more than 10 minutes in maze routing); see the run record.
 
 Other targets: `make model` (Murphi models, about 4 minutes at 6 threads), `make model-expect-fail` (the variants without the dispatch and vector rules must fail), `make place`, `make floorcheck`. Results go to build/, which may be a link to a cache folder.
