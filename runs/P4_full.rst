@@ -82,6 +82,12 @@ insertion at the registers of ``clk`` was 343 ps mean at SS, 253 at TT and
 TT. The spread of the port registers was 75 ps at SS and 60 ps at TT,
 against the aim of 30 ps.
 
+With the misses listed in ``signoff/pending``, a second whole run on the
+same database at commit 9e53d19 (the committed configuration, with the
+bump-pad feed points below) ended ``SIGNOFF OPEN laiwu_gemv (not signed
+off): 24 passed; open: ir, slack, clocks, electrical``, and the project's
+own checks repeated their figures, the clock aims failing as listed.
+
 IR drop
 =======
 

@@ -6,7 +6,7 @@ laiwu-gemv is a codebook-lookup GEMV engine with sparse outlier correction for a
 
 The routed block of run P4 (372.06 x 86.40 um), signal layers only: M2 blue, M3 red, M4 green, M5 yellow, M6 violet, M7 cyan. The SRAM macros are the dark blocks, crossed only by wires that pass over them: the codebook store in the west, the eight table banks in a row in the middle with the crossbar's wiring above them, and the accumulator at the east end. Drawn from the GDS by `scripts/gds_picture.py`.
 
-**Status: not signed off.** RTL freeze is declared: the frozen RTL is rtl/ as of commit 05f17ef, and the outline was set from it at the starting utilization of 46% (core 369.900 x 84.240 um, die 372.060 x 86.400 um, 32,146.0 um2). `make signoff` has run once from a clean checkout to a routed GDS with no router violations, and a whole `signoff run` in both modes gave `SIGNOFF FAIL`: 24 checks passed, and ir, slack (hold), clocks and electrical failed. Each miss is listed in signoff/pending with its figure. Setup passes at every corner in both modes.
+**Status: not signed off.** RTL freeze is declared: the frozen RTL is rtl/ as of commit 05f17ef, and the outline was set from it at the starting utilization of 46% (core 369.900 x 84.240 um, die 372.060 x 86.400 um, 32,146.0 um2). `make signoff` has run once from a clean checkout to a routed GDS with no router violations, and a whole `signoff run` in both modes gave `SIGNOFF FAIL`: 24 checks passed, and ir, slack (hold), clocks and electrical failed. Each miss is listed in signoff/pending with its figure, and a second whole run with that list (commit 9e53d19) ended `SIGNOFF OPEN`. Setup passes at every corner in both modes.
 
 ## Targets and measured results
 
