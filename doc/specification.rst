@@ -811,9 +811,59 @@ rails are on M1 and M2, and the power grid straps are on M8 (horizontal) and
 M9 (vertical), with via stacks down to the rails and a macro grid onto each
 SRAM's M4 supply pins. The supply pins ``VDD`` and ``VSS`` are on M9. For IR
 analysis each rail is fed where the chip's bumps land on M9, every 50 um, and
-the macros draw the powers in the Memories table, 38 mW in all. The static
-drop must stay within 3% per rail, which is this block's own share of the
-chip's drop.
+the macros draw the powers in the Memories table, 38 mW in all, on top of
+their Liberty power. The static drop must stay within 3% per rail, which is
+this block's own share of the chip's drop.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 78
+
+   * - Layer
+     - Grid (each rail)
+   * - M9
+     - 1.4 um straps every 5 um across the whole core, macros included,
+       VDD at x = 2.08 + 5k um and VSS 2.5 um east of it, 1.1 um gaps
+   * - M8
+     - 0.3 um straps every 1.62 um on rails of their own supply, across the
+       whole core
+   * - M5
+     - over the SRAMs only: 0.216 um stripes every 2 um, with a via onto
+       every M4 supply pin they cross
+   * - stacks
+     - M2 to M9 at every M9 strap on every rail, two cuts wide; M5 to M8 over
+       the SRAMs, two cuts tall; M8 to M9 at every crossing
+   * - M1, M2
+     - 0.018 um rails on the rows
+
+We derive the grid from the current that one bump must spread. Run P4 drew
+97.9 mW at sign-off's 0.7 V supply (72.7 mW of it in the macros), so each
+rail carries 140 mA. The die holds 16 VDD and 14 VSS bumps, 8.8 and 10 mA
+each on average. The bank row is the hot spot: its 75 mA per rail on
+105 x 42 um is fed by about five bumps of each rail, 15 mA each. The budget
+is 3% of 0.7 V, 21 mV per rail. The grid aims at 2.5% (17.5 mV), so that
+the power of the routed design can grow by a fifth before the limit is
+reached.
+
+Sign-off takes 0.4 ohm per square for M8 and M9. The M9 straps cover 28% of
+the width per rail, 1.43 ohm per square along them, and a 16 um pad lands on
+three of them. The M8 straps cover 18.5% of the height per rail, 2.2 ohm
+per square across. They can be no wider than about 0.38 um in the rows,
+where the other supply's stacks stand one row (0.27 um) away. From a bump
+feeding 15 mA over about 5 um, into a sheet of about 1.8 ohm per square out
+to 25 um, the mesh drops 15 mA x 1.8 / 2 pi x ln(25 / 5) = 7 mV. A bank's
+9.3 mA goes down through 104 stacks from M8 to M5, of 14 ohm with two cuts
+on each level, and 220 vias onto its M4 pins, about 1.5 mV. A stack to the
+rails carries some 4 uA, below 0.5 mV with the rail between stacks. That
+is about 10 mV (1.4%) by hand. Sign-off's IR check, run on the routed
+database of run P4 with this grid in place of the first one, gave 13.1 mV
+(1.87%) on VDD, at bank 1, and 13.0 mV (1.86%) on VSS, at bank 3.
+
+The grid keeps clear of the crossbar's tracks. Over the rows it adds
+nothing on M5 to M7 but the stacks' pads, which are two cuts wide under each
+M9 strap, as in the first grids. M5 stripes and the M5 to M8 stacks lie over
+the macros only. Vias from M5 up to M9 have their cuts 0.078 and 0.114 um
+apart, because pdngen's default arrays break the deck's V6 and V8 spacing.
 
 Clock structure
 ---------------
@@ -939,7 +989,7 @@ Each input goes into a flop through at most a little logic, and each output
 comes from a flop, so no path runs from an input port to an output port. Inputs
 are driven by BUFx2_ASAP7_75t_L and outputs carry 5 fF. A stream's budget holds
 for its ready signal too. Sign-off counts the outside delay from the mean clock
-arrival at the port registers, so what is left inside the block is the period
+arrival at the block's registers, so what is left inside the block is the period
 less the outside delay and the setup uncertainty. A register's offset from that
 mean, which we hold to 30 ps, comes off this figure.
 

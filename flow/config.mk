@@ -90,7 +90,12 @@ export SCAN_CHAINS_REG_CLK = 1
 export POST_DETAIL_PLACE_TCL = $(FLOW_DIR)/placed.tcl
 
 # Timing repair
+# Routed slews and loads came out up to 9% above the placement and global
+# route estimates in run P4, so repair leaves 20% of slew and 10% of
+# capacitance in hand.
 export HOLD_SLACK_MARGIN = 10
+export SLEW_MARGIN = 20
+export CAP_MARGIN = 10
 
 # Clock tree
 # LVT buffers only, the base flavour for clock cells. SRAM clock pins are

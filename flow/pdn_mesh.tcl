@@ -9,16 +9,24 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 # M8 straps lie on rails of their own supply and are narrow enough to keep
 # clear of the other supply's stacks one row away. VDD rails are at odd
 # multiples of the row height above the core's edge.
-define_pdn_grid -name straps -voltage_domains CORE
-add_pdn_stripe -grid straps -layer M8 -width 0.2 -spacing 0.61 -pitch 1.62 -offset 1.35 -starts_with POWER
+define_pdn_grid -name straps -voltage_domains CORE -pins M9
+add_pdn_stripe -grid straps -layer M8 -width 0.3 -spacing 0.51 -pitch 1.62 -offset 1.35 -starts_with POWER
+
+# The M9 straps are given again here. pdngen drops the straps that join
+# nothing in their own pass, which left the first pass without M9 over the
+# accumulator (no rows under it) and would leave this pass without M8. Where
+# the first pass already has a strap, pdngen adds none.
+add_pdn_stripe -grid straps -layer M9 -width 1.4 -spacing 1.1 -pitch 5.0 -offset 1.0 -starts_with POWER
+add_pdn_connect -grid straps -layers {M8 M9} -cut_pitch {0.114 0.114}
 
 # Each SRAM's supply pins are M4 stripes across the macro. M5 stripes take
-# them up to the M8 straps, which pass over the macro.
+# them up to the M8 straps, which pass over the macro. The stacks are two
+# cuts tall, so that most M6 tracks over the macros stay free.
 define_pdn_grid -name sram -macro -cells {fakeram7_256x32 fakeram7_64x256 fakeram_256x128} \
   -voltage_domains CORE -halo {1.08 1.08 1.08 1.08}
-add_pdn_stripe -grid sram -layer M5 -width 0.12 -spacing 1.0 -pitch 2.5 -offset 1.5
+add_pdn_stripe -grid sram -layer M5 -width 0.216 -spacing 0.784 -pitch 2.0 -offset 0.5
 add_pdn_connect -grid sram -layers {M4 M5}
-add_pdn_connect -grid sram -layers {M5 M8} -cut_pitch {0.078 0.078}
+add_pdn_connect -grid sram -layers {M5 M8} -max_rows 2 -cut_pitch {0.078 0.078}
 
 # The straps end at the core's edges, not at their last via
 pdngen -skip_trim

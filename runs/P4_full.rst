@@ -97,7 +97,7 @@ straps stop at x = 352 um and the accumulator has none over it. With each
 bump feeding the straps of its rail under a 16 um pad
 (``scripts/bump_sources.py``), it read 4.34% on VDD at the accumulator and
 3.25% on VSS at bank 3, both over the 3% limit. The flow's own analysis,
-fed from every strap, read 1.29% and 1.60%. Total power at SS with the
+fed from every strap, read 1.29% and 1.60%. Total power at TT (sign-off's power corner) with the
 workload's activity is 97.9 mW. The cause is in the grid: no M9 over the
 accumulator, and the banks' own connection to the mesh. Both need a change
 to the power grid and a new run from the floorplan.

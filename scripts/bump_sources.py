@@ -6,15 +6,15 @@ The chip's bumps sit on a 50 um grid for each rail, the VSS grid offset by
 27.5 um in x and 25 um in y from the VDD one, so that every bump is centred
 on an M9 strap of its rail. A bump's pad (taken as 16 um) lands on every
 strap of its rail that runs under it, so each such strap gets a feed point
-at the bump's height. The M9 straps of the frozen outline repeat
-every 5 um from x = 2.08 (VDD) and x = 4.58 (VSS) up to x = 352.08, and
-run from y = 1.07 to 85.33; a bump with no strap under its pad feeds nothing.
+at the bump's height. The M9 straps of the frozen outline repeat every
+5 um from x = 2.08 (VDD) and x = 4.58 (VSS) to the core's east edge, over
+the macros too, and run from y = 1.07 to 85.33.
 """
 
 PITCH = 50.0
 PAD = 16.0
 STRAP_PITCH = 5.0
-STRAP_LAST = 352.08
+STRAP_LAST = 369.58
 DIE = (372.06, 86.40)
 RAILS = {
     "VDD": {"first_strap": 2.08, "origin": (12.08, 5.7)},

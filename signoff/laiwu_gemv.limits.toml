@@ -89,3 +89,10 @@ max = 18
 figure = "chunk_cycles_over_bound"
 value = "bench_chunk_cycles - (600 + 44800 / bench_lanes)"
 max = 0
+
+# Outline, set at RTL freeze: 14,332.0 um2 of cells and macros at the
+# starting utilization of 46%, core 369.900 x 84.240 um, die 372.060 x
+# 86.400 um
+[[goal]]
+figure = "die_area_um2"
+max = 32146.0

@@ -37,8 +37,7 @@ reason = "scan chains are stitched by the flow after global placement"
 
 # IR feed points
 # Written by scripts/bump_sources.py: the bumps on a 50 um grid for each
-# rail, each feeding the M9 straps of its rail under its 16 um pad. The
-# bump over the accumulator has no strap under it and feeds nothing.
+# rail, each feeding the M9 straps of its rail under its 16 um pad
 [power]
 sources.VDD = [
   ["M9", 7.08, 5.70], ["M9", 12.08, 5.70], ["M9", 17.08, 5.70], ["M9", 57.08, 5.70],
@@ -46,12 +45,13 @@ sources.VDD = [
   ["M9", 117.08, 5.70], ["M9", 157.08, 5.70], ["M9", 162.08, 5.70], ["M9", 167.08, 5.70],
   ["M9", 207.08, 5.70], ["M9", 212.08, 5.70], ["M9", 217.08, 5.70], ["M9", 257.08, 5.70],
   ["M9", 262.08, 5.70], ["M9", 267.08, 5.70], ["M9", 307.08, 5.70], ["M9", 312.08, 5.70],
-  ["M9", 317.08, 5.70], ["M9", 7.08, 55.70], ["M9", 12.08, 55.70], ["M9", 17.08, 55.70],
-  ["M9", 57.08, 55.70], ["M9", 62.08, 55.70], ["M9", 67.08, 55.70], ["M9", 107.08, 55.70],
-  ["M9", 112.08, 55.70], ["M9", 117.08, 55.70], ["M9", 157.08, 55.70], ["M9", 162.08, 55.70],
-  ["M9", 167.08, 55.70], ["M9", 207.08, 55.70], ["M9", 212.08, 55.70], ["M9", 217.08, 55.70],
-  ["M9", 257.08, 55.70], ["M9", 262.08, 55.70], ["M9", 267.08, 55.70], ["M9", 307.08, 55.70],
-  ["M9", 312.08, 55.70], ["M9", 317.08, 55.70],
+  ["M9", 317.08, 5.70], ["M9", 357.08, 5.70], ["M9", 362.08, 5.70], ["M9", 367.08, 5.70],
+  ["M9", 7.08, 55.70], ["M9", 12.08, 55.70], ["M9", 17.08, 55.70], ["M9", 57.08, 55.70],
+  ["M9", 62.08, 55.70], ["M9", 67.08, 55.70], ["M9", 107.08, 55.70], ["M9", 112.08, 55.70],
+  ["M9", 117.08, 55.70], ["M9", 157.08, 55.70], ["M9", 162.08, 55.70], ["M9", 167.08, 55.70],
+  ["M9", 207.08, 55.70], ["M9", 212.08, 55.70], ["M9", 217.08, 55.70], ["M9", 257.08, 55.70],
+  ["M9", 262.08, 55.70], ["M9", 267.08, 55.70], ["M9", 307.08, 55.70], ["M9", 312.08, 55.70],
+  ["M9", 317.08, 55.70], ["M9", 357.08, 55.70], ["M9", 362.08, 55.70], ["M9", 367.08, 55.70],
 ]
 sources.VSS = [
   ["M9", 34.58, 30.70], ["M9", 39.58, 30.70], ["M9", 44.58, 30.70], ["M9", 84.58, 30.70],
