@@ -10,14 +10,69 @@ proc is_first_stage {inst} {
   return [regexp {(^|\.)stage1(\$|\\?\[|$)} [$inst getName]]
 }
 
-proc scan_load {net} {
+proc is_buffer {inst} {
+  return [regexp {^(BUF|HB)} [[$inst getMaster] getName]]
+}
+
+# Scan flops behind a net, also through buffers that repair put on a link
+proc scan_load {net {depth 0}} {
   set found {}
   foreach iterm [$net getITerms] {
     if {[[$iterm getMTerm] getName] eq "SI" && [is_scan_flop [$iterm getInst]]} {
       lappend found [$iterm getInst]
     }
   }
+  if {[llength $found] || $depth >= 4} {
+    return $found
+  }
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {[$iterm isInputSignal] && [is_buffer $inst]} {
+      set output [[$inst findITerm Y] getNet]
+      if {$output ne "NULL"} {
+        lappend found {*}[scan_load $output [expr {$depth + 1}]]
+      }
+    }
+  }
   return $found
+}
+
+# Buffers between a net and the scan inputs behind it
+proc link_buffers {net {depth 0}} {
+  set found {}
+  if {$depth >= 4} {
+    return $found
+  }
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {[$iterm isInputSignal] && [is_buffer $inst] && ![string match scan_out_buffer_* [$inst getName]]} {
+      set output [[$inst findITerm Y] getNet]
+      if {$output ne "NULL" && [llength [scan_load $output [expr {$depth + 1}]]]} {
+        lappend found $inst {*}[link_buffers $output [expr {$depth + 1}]]
+      }
+    }
+  }
+  return $found
+}
+
+# Whether a net reaches a pin directly or through buffers
+proc reaches {net target {depth 0}} {
+  if {[$target getNet] eq $net} {
+    return 1
+  }
+  if {$depth >= 4} {
+    return 0
+  }
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {[$iterm isInputSignal] && [is_buffer $inst] && $inst ne [$target getInst]} {
+      set output [[$inst findITerm Y] getNet]
+      if {$output ne "NULL" && [reaches $output $target [expr {$depth + 1}]]} {
+        return 1
+      }
+    }
+  }
+  return 0
 }
 
 proc leaf_of {flop} {
@@ -92,7 +147,7 @@ proc trace_chain {index} {
     lappend order $flop
     set net [[$flop findITerm QN] getNet]
   }
-  if {[[$tail findITerm A] getNet] ne $net} {
+  if {![reaches $net [$tail findITerm A]]} {
     utl::error FLW 52 "chain $index does not end at scan_out_buffer_$index"
   }
   return [list $head_net $tail $order]
@@ -173,6 +228,28 @@ proc reorder {order swap_wire_limit} {
 # left without loads loses its net, and a QN that had none gets a new one.
 proc rewire {index head_net tail order} {
   set block [ord::get_db_block]
+  set buffers [link_buffers $head_net]
+  foreach flop $order {
+    set net [[$flop findITerm QN] getNet]
+    if {$net ne "NULL"} {
+      lappend buffers {*}[link_buffers $net]
+    }
+  }
+  set old_tail [[$tail findITerm A] getNet]
+  for {set depth 0} {$depth < 4 && $old_tail ne "NULL"} {incr depth} {
+    set driver NULL
+    foreach iterm [$old_tail getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver $iterm
+      }
+    }
+    if {$driver eq "NULL" || ![is_buffer [$driver getInst]]} {
+      break
+    }
+    lappend buffers [$driver getInst]
+    set old_tail [[[$driver getInst] findITerm A] getNet]
+  }
+  set buffers [lsort -unique $buffers]
   foreach flop $order {
     [$flop findITerm SI] disconnect
   }
@@ -193,7 +270,28 @@ proc rewire {index head_net tail order} {
   }
   [$tail findITerm A] connect $link
 
+  # Buffers that repair put on the old links now drive nothing
   set removed 0
+  for {set pass 0} {$pass < 4} {incr pass} {
+    set kept {}
+    foreach inst $buffers {
+      set output [[$inst findITerm Y] getNet]
+      if {$output eq "NULL" || ([llength [$output getITerms]] == 1 && [llength [$output getBTerms]] == 0)} {
+        odb::dbInst_destroy $inst
+        if {$output ne "NULL"} {
+          odb::dbNet_destroy $output
+        }
+        incr removed
+      } else {
+        lappend kept $inst
+      }
+    }
+    if {[llength $kept] == [llength $buffers]} {
+      break
+    }
+    set buffers $kept
+  }
+
   foreach flop $order {
     set output [$flop findITerm QN]
     set net [$output getNet]
@@ -223,7 +321,7 @@ foreach chain $chains {
   }
   set after [chain_figures $rewired]
   utl::info FLW 56 [format \
-    "chain %d: %d flops, hops across leaves %d -> %d, hold exposure %.0f -> %.0f ps, wire %.0f -> %.0f um, %d nets removed" \
+    "chain %d: %d flops, hops across leaves %d -> %d, hold exposure %.0f -> %.0f ps, wire %.0f -> %.0f um, %d buffers and nets removed" \
     $index [llength $order] [lindex $before 0] [lindex $after 0] [lindex $before 1] [lindex $after 1] \
     [expr {[lindex $before 2] / double([$block getDbUnitsPerMicron])}] \
     [expr {[lindex $after 2] / double([$block getDbUnitsPerMicron])}] $removed]
