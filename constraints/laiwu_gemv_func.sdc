@@ -10,12 +10,18 @@ set_clock_uncertainty -hold 8 [all_clocks]
 # The flow exports SCAN_EN_FREE to leave scan_en and scan_mode free, so that
 # placement and hold repair also see the shift paths. Sign-off holds them low.
 if {[info exists ::env(SCAN_EN_FREE)]} {
-  # scan_en only changes between shifts, which take a 10 ns clock, so its
-  # fanout gets twelve core cycles to settle
+  # The tester changes scan_en only while both clocks are stopped, at least
+  # 12 core periods (9.996 ns) before the next rising edge of clk and of
+  # reg_clk and at least one core period after the last. Its fanout gets
+  # those twelve cycles to settle, and hold is checked at the launch edge.
+  # The scan shift simulation (tb/scan_shift_tb.sv, run by
+  # scripts/scan_shift.sh on the routed netlist) asserts this at the ports
+  # for every scan_en change around its capture window, and fails otherwise.
   set_multicycle_path -setup 12 -from [get_ports scan_en]
   set_multicycle_path -hold 11 -from [get_ports scan_en]
   # The crossing bound below would otherwise take scan_en into the reg_clk
-  # registers' enables, a path that no mode times, and steer repair to it
+  # registers' enables, a path that no mode times, and steer repair to it.
+  # The same protocol keeps scan_en 12 core periods ahead of reg_clk.
   set_false_path -setup -from [get_ports scan_en] -to [get_clocks reg_clk]
 } else {
   # scan_en is low in functional mode

@@ -960,7 +960,12 @@ domain.
 
 Each chain takes a horizontal band of its domain's flops, runs east along the
 lower half of the band and back west along the upper half, so that both of
-its ends lie near the scan pins on the west edge. A synchronizer's first stage
+its ends lie near the scan pins on the west edge. Once the clock tree is
+built, ``scripts/scan_restitch.tcl`` reorders each chain so that flops on one
+clock leaf follow each other. Leaves keep their order along the band, and
+where two leaves meet, the later-clocked one launches if that costs little
+wire. A hop between leaves sees their skew and needs hold buffers, so this
+cuts the hops from about 7,650 to about 1,800. A synchronizer's first stage
 is followed on its chain by its own second stage, so in shift mode too it
 feeds nothing else, and no chain ends on a first stage. The SDFH cell has
 only an inverted output, so the data inverts at every flop of a chain. Clock
@@ -968,10 +973,17 @@ gates are ICG cells behind ``laiwu_clock_gate``, whose test enable is
 ``scan_en``.
 
 ``scripts/scan_shift.sh`` checks the chains of the final netlist. It traces
-every chain from its ``scan_in`` to its ``scan_out``, simulates the netlist in
-shift mode and shifts a flush pattern and a random pattern through every
-chain. It fails if a chain cannot be traced, mixes clocks or leaves a scan
-flop off every chain, or if any bit comes out wrong.
+every chain from its ``scan_in`` to its ``scan_out``, simulates the netlist
+and shifts a flush pattern and a random pattern through every chain, with
+one capture between them: both clocks stop, ``scan_en`` falls, each clock
+gives one edge, ``scan_en`` rises and shifting resumes. It fails if a chain
+cannot be traced, mixes clocks or leaves a scan flop off every chain, if any
+bit of the two patterns comes out wrong, if the capture leaves a chain as a
+shift would, or if a change of ``scan_en`` comes less than 12 ``clk`` periods
+(9.996 ns) before the next rising edge of either clock or less than one
+period after the last. That protocol is what the flow's multicycle path from
+``scan_en`` assumes. ``make scan-shift-cases`` shows the check failing on a
+cut chain and on ``scan_en`` moved too near an edge.
 
 Cell flavours
 -------------
@@ -1293,6 +1305,187 @@ The synthesized count alone is about 14,000 above the plan's 50,000. Placed
 and routed counts, with the hold buffers and clock cells that each run adds,
 change with every run, so they are kept in the run records.
 
+Cells by unit
+~~~~~~~~~~~~~
+
+The table below splits the frozen design by unit. ``scripts/unit_area.sh``
+made it. The script runs the flow's synthesis with its own settings, except
+that every module is kept as a level of its own (``SYNTH_HIERARCHICAL=1`` and
+``SYNTH_MINIMUM_KEEP_SIZE=0``), counts each module's cells and their SS Liberty
+area with yosys ``stat``, and adds up the instances of each unit. The clock
+gates are counted on their own. The flat netlist it was given is the flow's
+own synthesis of the frozen RTL in run P4 (``1_2_yosys.v``). In that netlist
+the script counts each unit's flops by instance name and the area that the
+scan swap adds.
+
+Kept module boundaries cost 6,001 cells (9.4%) and 640.5 um2, because flat
+synthesis shares logic across them. The banks' write registers are an
+example. Write enable and address are the same in all eight banks, and the
+flat netlist keeps one copy of those nine flops, 265 of the 328 flops in all.
+A unit's figure is therefore a little above its part of the flat
+netlist.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 10 12 10 12 14 12
+
+   * - Unit
+     - Instances
+     - Cells
+     - Share
+     - Area (um2)
+     - Flops (flat)
+     - Flops (hier.)
+   * - lanes
+     - 12
+     - 24,780
+     - 35.4%
+     - 3,396.0
+     - 4,764
+     - 4,764
+   * - crossbar
+     - 1
+     - 7,607
+     - 10.9%
+     - 887.0
+     - 680
+     - 680
+   * - table builder
+     - 1
+     - 19,466
+     - 27.8%
+     - 2,460.5
+     - 1,506
+     - 1,506
+   * - banks' logic
+     - 8
+     - 752
+     - 1.1%
+     - 122.2
+     - 265
+     - 328
+   * - accumulator and drain
+     - 1
+     - 2,625
+     - 3.8%
+     - 386.6
+     - 818
+     - 818
+   * - skid buffers
+     - 4
+     - 3,066
+     - 4.4%
+     - 404.4
+     - 602
+     - 626
+   * - register side
+     - 1
+     - 1,022
+     - 1.5%
+     - 147.9
+     - 252
+     - 252
+   * - activation buffer
+     - 1
+     - 5,421
+     - 7.7%
+     - 689.6
+     - 1,065
+     - 1,065
+   * - outlier unit
+     - 1
+     - 2,166
+     - 3.1%
+     - 285.1
+     - 295
+     - 343
+   * - sequencer
+     - 1
+     - 854
+     - 1.2%
+     - 107.5
+     - 134
+     - 134
+   * - dispatch
+     - 1
+     - 848
+     - 1.2%
+     - 116.4
+     - 201
+     - 201
+   * - completion
+     - 1
+     - 788
+     - 1.1%
+     - 99.7
+     - 119
+     - 119
+   * - codebook store logic
+     - 1
+     - 472
+     - 0.7%
+     - 73.9
+     - 201
+     - 201
+   * - top level
+     - 1
+     - 9
+     - 0.0%
+     - 0.6
+     - 0
+     - 0
+   * - clock gates
+     - 97
+     - 97
+     - 0.1%
+     - 25.5
+     - 
+     - 
+   * - standard cells, hierarchical synthesis
+     - 
+     - 69,973
+     - 100%
+     - 9,203.0
+     - 10,902
+     - 11,037
+   * - standard cells, flat synthesis
+     - 
+     - 63,972
+     - 
+     - 8,562.5
+     - 10,902
+     - 
+   * - scan, after synthesis
+     - 
+     - 0
+     - 
+     - +794.8
+     - 10,902
+     - 
+   * - SRAM macros (Liberty area)
+     - 10
+     - 10
+     - 
+     - 5,645.2
+     - 
+     - 
+
+Against the plan's split at 16 lanes (lanes 27,000, builder 11,000, crossbar
+5,000, rest 7,000), three units account for most of the difference. The table
+builder takes 19,466 cells rather than 11,000, and 18,232 of them are its
+eight dot-product units (2,279 each, four INT8 multipliers and their sum). The
+units other than the lanes, the crossbar and the builder come to 18,120 cells
+rather than 7,000, most of them in the activation buffer (5,421), the four
+skid buffers (3,066) and the accumulator (2,625). A lane is 2,065 cells and
+the crossbar 7,607 at 12 lanes, so a lane with its share of the crossbar is
+about 2,700 cells, where the plan assumed 2,000.
+
+The scan swap after floorplan replaces each of the 10,902 flops by an SDFH
+flop of the same drive and flavour. It adds no cell and 794.8 um2. Stitching
+then puts a port buffer at each of the 16 scan ports and removes the tie cell
+that held ``scan_out`` at 0. The placed database of run P4 has 10,902 SDFH
+flops and 16 scan port buffers.
+
 Protocol model
 ==============
 
@@ -1536,3 +1729,97 @@ a rule removed. Each passes only if its verifier fails with a data error (a
 read of another chunk's table or activations), and it prints the trace.
 ``make -C model no-dispatch-rule`` and ``make -C model no-vector-count`` run
 one variant each. The model runs are not part of CI.
+
+Verification
+============
+
+The top-level testbench (``tb/laiwu_gemv_tb.sv``) checks the block at its
+ports only, against its own model of the function and of the interface
+document. Sign-off runs its twelve runs on the RTL, on the synthesized and the
+final netlist and for every mutant. Two checks of this section look inside the
+block, so they run outside the sign-off bench, which may not reach inside the
+design.
+
+Lookup latency
+--------------
+
+A lookup granted at its first request must be in its lane's running sum at
+most five cycles after the lane presents it. ``tb/laiwu_lane_latency.sv`` is
+bound into every ``laiwu_lane`` and follows each request from the cycle in
+which it leaves the lane (``request_valid``). Outcomes come back in request
+order, a grant as ``entry_valid`` and a loss as the index pending again, so
+the monitor pairs them with requests by order alone and never reads the
+lane's X2 to X4 registers. A stage added anywhere on the way is therefore
+counted. A granted entry must be in the slot's running sum in the next cycle,
+which the monitor checks by value, and for a lookup granted at its first
+request it counts the cycles from the presentation to that cycle and holds
+them to five. A run fails on a longer count, on an outcome that matches no
+request, or when it sees no grant at all.
+
+``scripts/lookup_latency.sh`` builds the testbench with the monitor and runs
+the twelve runs of sign-off, and ``make latency`` runs it in CI. Every run
+gives 4 cycles for every grant, the count of Lookup pipeline, over 174,136
+lookups granted at their first request and 113,554 granted after a loss.
+
+``make latency-case`` shows where the check fails. It applies
+``tests/cases/lookup_one_more_stage.patch`` and
+``tests/cases/lookup_two_more_stages.patch`` to copies of the RTL in
+``build/latency_case``. Each adds return registers in ``u_xbar`` and the
+matching stages to the lane's track, so the function is unchanged and the
+testbench passes. With one more stage every grant takes 5 cycles and the
+check passes, at the limit. With two more it takes 6, and every run fails.
+One more stage would use the spare cycle that Lookup pipeline holds for timing
+closure, and a second would break the requirement.
+
+Mutants
+-------
+
+Sign-off draws 30 mutants over all modules and 20 more in control logic. On
+the frozen RTL the testbench catches 28 of the 30 and 19 of the 20, where the
+bars are 26 and 14. The three survivors change nothing that leaves their
+units, so no test at the ports can catch them, and sign-off cannot decide them
+within its time limit. ``scripts/mutant_proofs.sh`` (``make mutant-proofs``,
+about four minutes) proves each with SBY and smtbmc on z3. It works on copies
+of the units in which each clock gate becomes an enable of its flops, which is
+what a gate does while ``scan_en`` is low. Each proof has a second task that
+compares the signal the mutant does change and must fail, and covers that
+must be reached, so neither the miter nor its assumptions can make a proof
+pass on their own.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 26 34 26
+
+   * - Survivor
+     - Mutation
+     - Why the ports cannot see it
+     - Proof (``tests/cases/mutant_proofs``)
+   * - 9 (all)
+     - In ``u_outlier_in``, ``skid_valid | take_in`` stuck at 1: the output
+       word loads in every cycle in which the output register is free.
+     - The word then also loads when nothing is taken, but ``m_valid`` falls
+       at the same edge, so the word differs only while ``m_valid`` is low.
+       ``u_outlier`` reads the beat only with ``beat_valid``, except for the
+       column of its activation fetch, and a fetch with no triple applied is
+       multiplied by a value of 0.
+     - ``u_outlier_in`` and ``u_outlier`` against the pair with the mutant,
+       with the activation read of ``u_act_buf`` over any vector contents.
+       ``outlier_tready``, the row handshake, the rows to the accumulator,
+       the vector release and the error events are equal in every cycle,
+       from a start of zeros, with a core reset of at least four cycles.
+   * - 20 (all), 99 (control)
+     - The reset term removed from the enable of ``u_slot0_gate`` in lane 3
+       (20) and of ``u_slot1_gate`` in lane 7 (99).
+     - The gate clocks only the slot's indices, which have no reset and are
+       loaded with every load of the slot. Without the term a reset leaves
+       the old indices in place. The indices of an empty slot reach only
+       ``request_word`` while ``request_valid`` is low, and ``u_xbar`` uses a
+       lane's word only with its valid, in the arbitration and the merge
+       compare.
+     - The lane against the mutated lane, from any state that is the same in
+       both, with loads only into free slots and takes only of done rows.
+       Every output is equal in every cycle, and ``request_word`` whenever
+       ``request_valid`` is high.
+
+The reset term stays in these enables, because every gate's enable includes
+its domain's reset (Units). For the slot gates it is redundant.

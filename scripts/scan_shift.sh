@@ -1,20 +1,22 @@
 #!/bin/bash
 # Scan shift simulation through every chain of a laiwu_gemv netlist
-#   scripts/scan_shift.sh [--edit RECIPE] [--seed N] NETLIST
+#   scripts/scan_shift.sh [--edit RECIPE] [--plusargs FILE] [--seed N] NETLIST
 set -u
 cd "$(dirname "$0")/.."
 
 edit=""
+extra=""
 seed=1
 while [ $# -gt 1 ]; do
   case "$1" in
     --edit) edit=$2; shift 2 ;;
+    --plusargs) extra=$2; shift 2 ;;
     --seed) seed=$2; shift 2 ;;
     *) break ;;
   esac
 done
 if [ $# -ne 1 ]; then
-  echo "usage: scripts/scan_shift.sh [--edit RECIPE] [--seed N] NETLIST"
+  echo "usage: scripts/scan_shift.sh [--edit RECIPE] [--plusargs FILE] [--seed N] NETLIST"
   echo "SCAN SHIFT FAIL: no netlist given"
   exit 1
 fi
@@ -32,7 +34,7 @@ for tool in verilator python3; do
     exit 1
   fi
 done
-for file in "$netlist" "$edit" "${kit[@]}" tb/cells/ICGx1_ASAP7_75t_L.v; do
+for file in "$netlist" "$edit" "$extra" "${kit[@]}" tb/cells/ICGx1_ASAP7_75t_L.v; do
   if [ -n "$file" ] && [ ! -f "$file" ]; then
     echo "SCAN SHIFT FAIL: $file is missing"
     exit 1
@@ -77,11 +79,17 @@ fi
 build_seconds=$((SECONDS - start))
 
 # Shift
+# A plusargs file adds bench settings, one or more a line, after '#' comments.
+case_args=()
+if [ -n "$extra" ]; then
+  read -r -a case_args <<< "$(sed 's/#.*//' "$extra" | tr '\n' ' ')"
+  echo "bench settings from $extra: ${case_args[*]}"
+fi
 start=$SECONDS
-timeout 600 "$work/obj/scan_shift_tb" $(cat "$work/chains.args") +seed="$seed" > "$work/shift.log" 2>&1
+timeout 600 "$work/obj/scan_shift_tb" $(cat "$work/chains.args") +seed="$seed" "${case_args[@]}" > "$work/shift.log" 2>&1
 run_status=$?
 run_seconds=$((SECONDS - start))
-grep -E '^(chain|scan shift|SCAN SHIFT)' "$work/shift.log"
+grep -E '^(chain|scan_en|scan shift|SCAN SHIFT)' "$work/shift.log"
 echo "build ${build_seconds} s, shift ${run_seconds} s"
 
 if [ $run_status -ne 0 ]; then

@@ -1,0 +1,2 @@
+# The SS model without the pin reg_ack
+/^    pin("reg_ack") {$/,/^    }$/d
