@@ -2,232 +2,644 @@
 laiwu-gemv integration notes
 ==============================
 
-``laiwu_gemv`` goes to the top level as one flat hard block, a strip that
-sits between the HBM controller's data path on its north edge and the vector
-normalization unit on its south edge. The chip carries 1,024 copies. Inside
-are ten SRAM macros and a netlist of 63,982 synthesized cells, in a core sized
-for a starting utilization of 46%. Everything on its ports is specified in the
-interface document, and the floorplan, clocking and power grid are derived in
-the specification, Floorplan and clocking.
+``laiwu_gemv`` goes to the top level as one flat hard block, a strip of
+372.06 x 86.40 um that sits between the HBM controller's data path on its
+north edge and the vector normalization unit on its south edge. The chip
+carries 1,024 copies. The block holds ten SRAM macros and, in run P4, 76,962
+placed cells, and it runs at 1.2 GHz on ``clk`` with a 200 MHz register port
+on ``reg_clk``. What the ports do is specified in the interface document, and
+the floorplan, clocking and power grid are derived in the specification,
+Floorplan and clocking.
 
-The block is not signed off. It has been placed, but not routed, so the
-views below are mostly still to come.
-
-Views
-=====
-
-.. list-table::
-   :header-rows: 1
-   :widths: 22 48 30
-
-   * - View
-     - Contents
-     - State
-   * - GDS
-     - full layout, macros included
-     - not built
-   * - LEF abstract
-     - outline, pins, supply pins and blockages
-     - not built
-   * - netlist
-     - flat Verilog netlist with the scan chains
-     - placed database only
-   * - SDC
-     - one file for each mode, ``func`` and ``shift``
-     - written (``constraints/``)
-   * - Liberty
-     - timing model of the block at the sign-off corners
-     - not built
-
-Only placed and clock-tree databases exist so far, and there are no routed
-views. The SDC files read the mean clock arrival at the port registers through
-the sign-off tool's SDC helper, so they load only where that tool is
-installed.
+The block is not signed off. Every figure below names the run it comes from,
+which today is run P4 (the run records), the first run that was routed and
+put through the whole sign-off. The figures of the final run replace them
+table by table.
 
 Outline and pins
 ================
 
-The outline was set at RTL freeze and will not change. The die is
-372.060 x 86.400 um, and the core inside it is 369.900 x 84.240 um (4.39:1)
-with a margin of 1.08 um on every side. Pin positions are given as fractions
-of the core width or height, which is how the flow places them. Pins are
-spread evenly along their span on the routing tracks, and neighbouring pins
-alternate between the two layers of their edge.
+The outline was set at RTL freeze and does not change.
 
 .. list-table::
    :header-rows: 1
-   :widths: 12 34 40 14
+   :widths: 30 70
 
-   * - Edge
-     - Interfaces
-     - Span
+   * - Item
+     - Size
+   * - die (the block's outline)
+     - 372.060 x 86.400 um
+   * - core
+     - 369.900 x 84.240 um, 1.08 um inside the outline on every side
+   * - rows
+     - 312 rows of 0.27 um, sites of 0.054 um
+
+Positions in this document are in um from the lower-left corner of the die,
+and a pin's position is the centre of its shape. The flow places each field
+at fractions of the core's width or height, measured from its west or south
+edge, and spreads the pins evenly over it on the routing tracks. Every pin
+sits on the die edge, 0.024 um wide and 0.084 um deep on M4 and M5, and
+0.032 um wide and 0.070 um deep on M6 and M7. The spans were read from P4's
+final database with ``scripts/pin_map.tcl``.
+
+.. list-table:: Pins by interface (P4)
+   :header-rows: 1
+   :widths: 14 8 10 12 26 30
+
+   * - Interface
+     - Pins
+     - Edge
      - Layers
-   * - north
-     - ``act_``
+     - Span of pin centres (um)
+     - Field in the core (``flow/pins.tcl``)
+   * - ``act_``
+     - 69
+     - north
+     - M5, M7
+     - x = 31.26 to 111.47
      - 0.08 to 0.30 of the width
-     - M5, M7
-   * - north
-     - ``clk``, ``rst_n``
+   * - ``clk``
+     - 1
+     - north
+     - M5
+     - x = 185.10
      - 0.495 to 0.505 of the width
+   * - ``rst_n``
+     - 1
+     - north
+     - M7
+     - x = 186.96
+     - 0.495 to 0.505 of the width
+   * - ``index_``
+     - 131
+     - north
      - M5, M7
-   * - north
-     - ``index_``
+     - x = 276.88 to 328.24
      - 0.745 to 0.885 of the width
+   * - ``outlier_``
+     - 67
+     - north
      - M5, M7
-   * - north
-     - ``outlier_``
-     - 0.885 of the width to 1 um west of the accumulator macro
+     - x = 328.62 to 353.05
+     - 0.885 of the width to 1 um west of the accumulator
+   * - ``result_``
+     - 131
+     - south
      - M5, M7
-   * - south
-     - ``result_``
-     - 0.86 of the width to 1 um west of the accumulator macro
-     - M5, M7
-   * - west
-     - ``reg_``, with ``reg_clk`` and ``reg_rst_n``
-     - 0.35 to 0.95 of the height
+     - x = 319.31 to 353.15
+     - 0.86 of the width to 1 um west of the accumulator
+   * - ``scan_``
+     - 18
+     - west
      - M4, M6
-   * - west
-     - ``scan_``
+     - y = 5.87 to 25.74
      - 0.05 to 0.30 of the height
+   * - ``reg_``
+     - 83
+     - west
      - M4, M6
+     - y = 30.88 to 80.80
+     - 0.35 to 0.95 of the height
+   * - ``reg_clk``
+     - 1
+     - west
+     - M6
+     - y = 40.98, inside the ``reg_`` field
+     - 0.35 to 0.95 of the height
+   * - ``reg_rst_n``
+     - 1
+     - west
+     - M6
+     - y = 61.20, inside the ``reg_`` field
+     - 0.35 to 0.95 of the height
 
-The north edge carries 269 pins, the south edge 131 and the west edge 103.
-The accumulator macro fills the east end of the core, and the east edge has
-no pins.
+That makes 269 pins on the north edge, 131 on the south edge and 103 on the
+west edge. The east end is the accumulator macro, and the east edge has no
+pins. Within a field the pins follow their names and then their bit order,
+from west to east or from south to north, and neighbouring pins alternate
+between the two layers of the edge. For example, ``act_tdata[0]`` is at
+x = 31.26 on M5 and ``act_tdata[1]`` at x = 32.46 on M7, and the field ends
+with ``act_tlast``, ``act_tready``, ``act_tuser[0]``, ``act_tuser[1]`` and
+``act_tvalid``. The densest field is ``result_``, with a pin every 0.26 um,
+so pins of one layer are about 0.52 um apart there.
 
-Clocks and budgets
-==================
+Layers and routing over the block
+=================================
+
+The block uses every metal layer, so the top level routes nothing across
+it. Signals that cross the strip must go around it.
+
+.. list-table:: Layer use (P4)
+   :header-rows: 1
+   :widths: 12 64 24
+
+   * - Layer
+     - In the block
+     - Signal wire (mm)
+   * - M1
+     - cell pins, supply rails
+     - 0
+   * - M2
+     - signals, supply rails
+     - 101.1
+   * - M3
+     - signals
+     - 156.2
+   * - M4
+     - signals, west pins, SRAM pins and supply pins
+     - 111.7
+   * - M5
+     - signals, north and south pins, supply stripes over the SRAMs
+     - 28.4
+   * - M6
+     - signals, west pins
+     - 42.1
+   * - M7
+     - signals, north and south pins
+     - 2.9
+   * - M8
+     - horizontal straps, 0.2 um wide, VDD and VSS alternating every 0.81 um
+     - 0
+   * - M9
+     - vertical straps, 0.8 um wide, VDD and VSS alternating every 2.5 um,
+       which are the block's supply pins
+     - 0
+
+The router is allowed M2 to M7 anywhere in the block, so the little wire on
+M7 does not leave it free for the top level. Above M9 the top level only
+brings the supply down onto the M9 straps (Power).
+
+Halos and keep-outs
+===================
+
+The top level needs no halo around the block. The block's rows and cells stay
+1.08 um inside its outline, and its supply straps end inside it. The block's
+own keep-outs are listed for reference.
 
 .. list-table::
    :header-rows: 1
-   :widths: 16 20 20 44
+   :widths: 34 66
+
+   * - Keep-out
+     - Purpose
+   * - 1.08 um around each SRAM macro
+     - no rows, so no cell sits against a macro
+   * - 3 um beside the pin edge of each SRAM macro (ten soft blockages)
+     - kept free in global placement for the hold buffers on the SRAM
+       inputs, although repair may still place cells there
+   * - 1.08 um between the outline and the core
+     - no rows
+
+The macros are fixed (FIRM) at the positions that ``flow/macros.tcl``
+computes, in R0 or MY only, since their pins are on one side in M4.
+
+Clocks
+======
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 14 16 16 38
 
    * - Clock
+     - Pin
      - ``func``
      - ``shift``
      - Note
    * - ``clk``
+     - north, M5
      - 833 ps
      - 10 ns
      - a quarter of the HBM3E data clock
    * - ``reg_clk``
+     - west, M6
      - 5 ns
      - 10 ns
      - asynchronous to ``clk``
 
-In ``func`` mode ``scan_en`` and ``scan_mode`` are held at 0, and in
-``shift`` mode both are held at 1. Each port's budget below is the delay
-outside the block, counted from the mean clock arrival at the block's port
-registers, and it holds for inputs and outputs alike. Inputs are driven by
-BUFx2_ASAP7_75t_L and outputs carry 5 fF. Uncertainty is 25 ps for setup and
-8 ps for hold, and the corners are SS (0.63 V, 100 C) with 5% OCV and FF for
+In ``func`` mode ``scan_en`` and ``scan_mode`` are held at 0, and in ``shift``
+mode both are held at 1. The block's own paths between the clocks are bounded
+to one ``clk`` period (10 ns in ``shift``) and have no hold check.
+
+Each port budget counts from the mean clock arrival at the block's registers,
+and that mean is the clock insertion delay that the top level has to plan
+for. It is taken over all clock pins of the clock, the SRAMs included
+(10,775 on ``clk`` and 137 on ``reg_clk``). The tree is the same in both
+modes, so the figures hold for ``func`` and ``shift`` alike.
+
+.. list-table:: Clock arrival (P4, ps)
+   :header-rows: 1
+   :widths: 12 10 20 26 32
+
+   * - Clock
+     - Corner
+     - Mean arrival (reference)
+     - Port registers, earliest to latest
+     - Furthest from the mean (limit)
+   * - ``clk``
+     - SS
+     - 343.2
+     - 320.6 to 395.8
+     - 52.5 (41.65), fails
+   * - ``clk``
+     - TT
+     - 252.9
+     - 237.1 to 297.4
+     - 44.6 (41.65), fails
+   * - ``clk``
+     - FF
+     - 200.9
+     - 188.8 to 241.4
+     - 40.6 (41.65)
+   * - ``reg_clk``
+     - SS
+     - 131.6
+     - 126.9 to 130.1
+     - 4.8 (250)
+   * - ``reg_clk``
+     - TT
+     - 96.3
+     - 92.7 to 95.5
+     - 3.6 (250)
+   * - ``reg_clk``
+     - FF
+     - 75.8
+     - 72.9 to 75.4
+     - 3.0 (250)
+
+There are 678 port registers on ``clk`` and 74 on ``reg_clk``. The mean and
+the offset from it are sign-off's (the limit is 5% of the period, and 500 ps
+in ``shift``), and the earliest and latest register come from
+``scripts/clock_report.tcl``. The latest ``clk`` port registers are eleven
+``u_outlier_in`` skid registers on the leaf that also clocks the accumulator
+SRAM.
+
+The top-level tree must reach the block's ``clk`` pin earlier than the
+neighbouring registers by the mean arrival, so that they are clocked in step
+with the block's registers. If the top level counted its delays from the
+``clk`` pin instead, every output would lose the mean arrival from its
+setup slack and every input the same amount from its hold slack.
+``act_tready``, for example, would be left with about 225.8 - 343.2 =
+-117 ps at SS. The Liberty models carry the insertion delay in their arcs, so
+a top level timed with them sees this directly.
+
+Port timing
+===========
+
+Every input goes into a flop through at most a little logic, and every
+output comes from a flop, so no path runs from an input to an output. The
+budget is the delay outside the block, for inputs and outputs alike, counted
+from the mean clock arrival above. The outside minimum delay is 0, and the
+block meets hold with it. Inputs are timed with a BUFx2_ASAP7_75t_L driver
+and outputs with a 5 fF load. Uncertainty is 25 ps for setup and 8 ps for
 hold.
 
-.. list-table::
+.. list-table:: Port slack in ``func`` mode (P4, sign-off, ps)
    :header-rows: 1
-   :widths: 40 16 22 22
+   :widths: 22 8 10 12 12 36
 
    * - Ports
-     - Clock
-     - ``func``
-     - ``shift``
+     - Dir
+     - Budget
+     - Setup, SS
+     - Hold, FF
+     - Worst setup path
    * - ``index_``
-     - ``clk``
-     - 330 ps
-     - 4 ns
-   * - ``act_``, ``outlier_``
-     - ``clk``
-     - 415 ps
-     - 4 ns
+     - in
+     - 330
+     - 37.5
+     - 2.4
+     - ``index_tvalid`` to ``u_index_in.m_data[112]``
+   * - ``index_tready``
+     - out
+     - 330
+     - 297.0
+     - 73.4
+     - from ``u_index_in.s_ready``
+   * - ``act_``
+     - in
+     - 415
+     - 27.6
+     - 15.7
+     - ``act_tvalid`` to ``u_act_in.m_data[21]``
+   * - ``act_tready``
+     - out
+     - 415
+     - 225.8
+     - 62.9
+     - from ``u_act_in.s_ready``
+   * - ``outlier_``
+     - in
+     - 415
+     - 47.7
+     - 3.5
+     - ``outlier_tvalid`` to ``u_outlier_in.m_data[44]``
+   * - ``outlier_tready``
+     - out
+     - 415
+     - 201.8
+     - 85.1
+     - from ``u_outlier_in.s_ready``
+   * - ``result_tready``
+     - in
+     - 375
+     - 12.0
+     - 4.7
+     - to the enable of the clock gate ``u_accum.u_entry1_gate``
    * - ``result_``
-     - ``clk``
-     - 375 ps
-     - 4 ns
+     - out
+     - 375
+     - 252.2
+     - 38.8
+     - ``result_tvalid`` from ``u_accum``
    * - ``reg_``
-     - ``reg_clk``
-     - 2.75 ns
-     - 4 ns
-   * - ``scan_en``, ``scan_mode``
-     - ``clk``
-     - 333.2 ps
-     - constant
-   * - ``scan_in[6:0]``, ``scan_out[6:0]``
-     - ``clk``
-     - 333.2 ps
-     - 4 ns
-   * - ``scan_in[7]``, ``scan_out[7]``
-     - ``reg_clk``
-     - 2 ns
-     - 4 ns
+     - in
+     - 2,750
+     - 1,707.8
+     - 11.6
+     - ``reg_addr[13]`` to ``u_regs.chunks[1]``
+   * - ``reg_``
+     - out
+     - 2,750
+     - 2,069.1
+     - 43.6
+     - ``reg_rdata[25]``
+   * - ``scan_``
+     - in
+     - 333.2
+     - 258.1
+     - 6.1
+     - ``scan_in[2]`` to the scan input of ``u_regs.message[36]``
+   * - ``scan_out``
+     - out
+     - 333.2
+     - 287.1
+     - 56.2
+     - ``scan_out[5]``
 
-No path runs from an input port to an output port. The block's own paths
-between ``clk`` and ``reg_clk`` are bounded to one period of ``clk`` in
-``func`` mode (10 ns in ``shift`` mode), and hold is not checked across them.
-The budgets hold against the mean clock arrival, as sign-off counts them.
-With the present clock structure the block's clock insertion delay is about
-400 ps at SS, so the tightest outputs, ``act_tready`` and ``outlier_tready``,
-would miss their budget if the top level counted from the ``clk`` pin (the
-specification, Port budgets and Clock structure).
+Setup is tightest at SS and hold at FF for every interface. The figures are
+sign-off's, which lists the worst path at each endpoint. We also asked for the
+worst path from or to the ports of each interface alone, on the same database,
+parasitics and SDC, and got the same paths and slacks. The ``scan_in[7]`` and
+``scan_out[7]`` budget is 2 ns on ``reg_clk``. In ``shift`` mode every port
+has a budget of 4 ns against the 10 ns clocks, and the least setup slack at a
+port is 5.46 ns at SS (``reg_addr[13]``, which is also the worst setup path of
+that mode). The port hold slacks in ``shift`` are those of ``func``.
+
+The tightest input is ``result_tready``, which drives the enables of the clock
+gates of the accumulator's result queue. Its 12.0 ps means the top level must
+keep to the 375 ps budget exactly.
 
 Resets
 ======
 
-``rst_n`` resets the core and ``reg_rst_n`` the register side. Both are
-active low and asynchronous at the pins, and each is synchronized by three
-flops in each clock domain. Each must be held low for at least 20 ns with
-both clocks running, or 40 ns when ``reg_clk`` runs at 10 ns. Either can be
-asserted alone. The wire from each pin to the first synchronizer stages is
-bounded to one period of ``clk`` (833 ps, or 10 ns in ``shift`` mode). What
-each port does during and after each reset is given in the interface
-document, Resets.
+Both resets are active low and asynchronous at the pins, and each is
+synchronized by three flops in each clock domain. Either can be asserted
+alone. What each port does during and after a reset is given in the
+interface document, Resets, and the lengths are derived in the
+specification, Reset length.
 
-Power
-=====
+.. list-table::
+   :header-rows: 1
+   :widths: 16 28 14 14 28
 
-The supply pins ``VDD`` and ``VSS`` are on M9. The grid has rails on M1 and
-M2, horizontal straps on M8 (0.2 um wide, one of each supply every 1.62 um),
-vertical straps on M9 (0.8 um wide, one of each supply every 5 um) and a
-grid on M5 over each SRAM macro, joined to the macro's M4 supply pins and to
-the M8 straps. Signals stay at or below M7.
+   * - Reset
+     - Clears
+     - Low for at least, ``func``
+     - Low for at least, ``shift``
+     - First status after the later reset rises
+   * - ``rst_n``
+     - core
+     - 20 ns
+     - 40 ns
+     - 58 ns (``func``), 490 ns (``shift``)
+   * - ``reg_rst_n``
+     - register port and registers
+     - 20 ns
+     - 40 ns
+     - 58 ns (``func``), 490 ns (``shift``)
 
-IR analysis feeds each rail where the chip's bumps land on M9, every 50 um,
-and takes 38 mW for the macros (the specification, Memories). The static drop
-inside the block must stay within 3% per rail. That is the block's own share,
-and the drop in the top-level grid and the package adds to it.
+Both clocks must run while either reset is low. Inside the block the wire from
+each reset pin to its first synchronizer stages is bounded to one ``clk``
+period (833 ps, or 10 ns in ``shift``). A stream port can complete its first
+transfer at the fourth or fifth edge of ``clk`` after ``rst_n`` rises.
 
 Scan
 ====
 
-Every flop is a scan flop, and the chains are stitched by the flow after
-global placement. The chains are shifted in ``shift`` mode.
+Every flop is a scan flop, stitched into eight chains by the flow. The
+chains shift at 100 MHz in ``shift`` mode, with ``scan_en`` and ``scan_mode``
+held at 1 and both clocks at 10 ns. ``scan_en`` switches the scan flops and
+the test enables of the clock gates, and nothing in the block reads
+``scan_mode``.
+
+.. list-table:: Scan chains (P4)
+   :header-rows: 1
+   :widths: 12 30 14 16 28
+
+   * - Chain
+     - Ports
+     - Clock
+     - Flops
+     - At ``scan_out``
+   * - 0 to 5
+     - ``scan_in[5:0]``, ``scan_out[5:0]``
+     - ``clk``
+     - 1,538 each
+     - as shifted in
+   * - 6
+     - ``scan_in[6]``, ``scan_out[6]``
+     - ``clk``
+     - 1,537
+     - inverted
+   * - 7
+     - ``scan_in[7]``, ``scan_out[7]``
+     - ``reg_clk``
+     - 137
+     - inverted
+
+The SDFH scan flop has only an inverted output, so the data inverts at every
+flop, and a chain with an odd number of flops delivers its data inverted. No
+chain ends on a synchronizer's first stage. The lengths change with every
+placement, so a tester program must take them from the final netlist.
+``scripts/scan_shift.sh`` shifted a flush and a random pattern through all
+eight chains of P4's routed netlist without an error.
+
+Power
+=====
+
+The supply pins ``VDD`` and ``VSS`` are the block's vertical M9 straps, 0.8 um
+wide, one of each rail every 5 um and running the height of the core. In P4
+the 71 ``VDD`` straps run from x = 2.08 to 352.08 and the 70 ``VSS`` straps
+from x = 4.58 to 349.58, so the accumulator at the east end has no M9 above
+it. Below M9 the grid has horizontal M8 straps, rails on M1 and M2, and M5
+stripes over each SRAM down to its M4 supply pins.
+
+The top level feeds the block from the chip's bumps. Our IR analysis takes a
+bump grid of 50 um for each rail, with the ``VSS`` grid offset by 27.5 um in x
+and 25 um in y from the ``VDD`` grid, and a 16 um pad at each bump that lands
+on every M9 strap of its rail underneath it (three straps). A copy of the
+block placed at another offset to the bump grid must be analysed again with
+its own feed points, which ``scripts/bump_sources.py`` writes into the
+sign-off configuration.
+
+.. list-table:: Bumps assumed over the block
+   :header-rows: 1
+   :widths: 12 44 14 30
+
+   * - Rail
+     - Bump centres (um)
+     - Bumps
+     - On a strap (P4)
+   * - ``VDD``
+     - x = 12.08 + 50 n, y = 5.70 and 55.70
+     - 16
+     - 14, none over the accumulator
+   * - ``VSS``
+     - x = 39.58 + 50 n, y = 30.70 and 80.70
+     - 14
+     - 14
+
+The static IR drop inside the block must stay within 3% per rail. That is the
+block's own share, and the drop in the top-level grid and the package adds to
+it.
+
+.. list-table:: Static IR drop (P4, sign-off, TT, 0.7 V)
+   :header-rows: 1
+   :widths: 14 20 16 50
+
+   * - Rail
+     - Drop
+     - Limit
+     - Where
+   * - ``VDD``
+     - 4.34% (30.4 mV)
+     - 3%
+     - accumulator SRAM, (362.6, 43.0), no M9 above it
+   * - ``VSS``
+     - 3.25% (22.7 mV)
+     - 3%
+     - table bank 3, (217.8, 21.9)
+
+Both rails miss, and the grid is being redesigned for the next run.
+
+The activity comes from the testbench's sustained workload
+(``+test=workload``, 11.94 us). Sign-off analysed the typical corner only, so
+there is no figure for SS or FF.
+
+.. list-table:: Power in ``func`` mode (P4, sign-off, mW)
+   :header-rows: 1
+   :widths: 40 20 40
+
+   * - Group
+     - TT (0.7 V, 25 C)
+     - Note
+   * - SRAM macros
+     - 72.7
+     - estimate, typical-only macro views
+   * - clock network
+     - 9.2
+     -
+   * - registers
+     - 8.1
+     -
+   * - logic
+     - 7.9
+     -
+   * - total
+     - 97.9
+     - of which 1.46 mW leakage
+
+At TT the block draws about 140 mA on each rail, which is 10 mA for each of
+the 14 bumps of a rail that land on a strap.
+
+SRAM models
+===========
+
+The ten SRAMs are the kit's fakeram macros. They have a typical Liberty view
+only and no layout. Timing carries a 10% derate on their arcs, so every figure
+that involves them is an estimate. That covers the block's worst setup path (a
+crossbar request into a bank address), the hold misses on the bank write data,
+the clock arrival of registers that share a leaf with an SRAM clock pin, the
+macro power and the IR drop, and the Liberty models where their arcs depend on
+these. In the GDS the SRAMs are empty cells, and DRC and LVS took them as
+their LEF pins. The real macros merged at the chip level must have the same
+outline and pins and leave M5 and above free, as the fakeram LEF does, because
+the block routes M5 to M7 over them. Timing, power and IR drop have to be
+checked again with the real macros' views.
+
+Hand-off views
+==============
+
+``make handoff`` builds the views from the final database into
+``build/handoff/``.
 
 .. list-table::
    :header-rows: 1
-   :widths: 34 16 50
+   :widths: 22 40 38
 
-   * - Ports
-     - Clock
-     - Flops
-   * - ``scan_in[6:0]``, ``scan_out[6:0]``
-     - ``clk``
-     - seven chains of 1,537 or 1,538
-   * - ``scan_in[7]``, ``scan_out[7]``
-     - ``reg_clk``
-     - one chain of 137
+   * - View
+     - Contents
+     - Use at the top level
+   * - GDS
+     - the layout as signed off, with fill, SRAMs as empty cells
+     - chip assembly, DRC and LVS, once the SRAM layouts are merged
+   * - LEF abstract
+     - outline, signal pins on their edges and layers, obstructions on the
+       signal layers, the M8 and M9 straps as ``VDD`` and ``VSS`` pins
+     - floorplanning, placement and routing of the top level
+   * - Liberty, SS, TT and FF
+     - timing model of the ``func`` mode at each corner, from the block's
+       timing with extracted parasitics, estimates where they rest on the
+       SRAM views
+     - top-level timing with the block as one cell
+   * - netlist with supplies
+     - final Verilog with ``VDD`` and ``VSS`` connections
+     - chip-level LVS and power-aware simulation
+   * - netlist without supplies
+     - final Verilog, scan chains included
+     - gate-level simulation and flat top-level timing
+   * - SPEF, SS, TT and FF
+     - extracted parasitics of the final layout
+     - flat top-level timing with the netlist
+   * - SDC, ``func`` and ``shift``
+     - the block's constraints for each mode, made to read standalone
+     - flat timing of the block inside the top level, and the budgets for
+       the neighbouring blocks
 
-The scan flops have only an inverted output, so the data inverts at every
-flop of a chain. No chain ends on a synchronizer's first stage. The chain
-lengths change with every placement, so a tester program must take them from
-the final netlist.
+ASAP7 has one set of extraction rules, so the three SPEF files carry the same
+parasitics. The ``shift`` mode has no Liberty model, so the top level times
+it flat with the netlist, a SPEF and the ``shift`` SDC.
 
 Open items
 ==========
 
-* The block is not signed off.
-* The clock insertion delay is about 400 ps, against the aim of about
-  200 ps at the port registers.
-* Routing has not completed. After the first clock tree and global route
-  (run P3) the worst setup slack is -50.5 ps.
-* Static IR drop, DRC and LVS have not been run, because they need the
-  routed block.
-* The GDS, LEF abstract, Liberty and routed netlist are not built yet.
+These misses of run P4 are still open.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 22 44
+
+   * - Item
+     - P4
+     - Limit or aim
+   * - hold at FF, 55 bank write-data pins into the SRAMs
+     - -8.3 ps
+     - 0 ps
+   * - port registers on ``clk`` off the mean, SS and TT
+     - 52.5 and 44.6 ps
+     - 41.65 ps
+   * - clock-pin slew at TT
+     - 77.8 ps
+     - 60 ps
+   * - data slew, ``u_complete.row_last_chunk``
+     - 348 ps
+     - 320 ps
+   * - static IR drop, ``VDD`` and ``VSS``
+     - 4.34% and 3.25%
+     - 3%
+   * - insertion delay at the ``clk`` port registers, TT
+     - 253 ps (mean)
+     - about 200 ps
+   * - spread of the ``clk`` port registers, TT
+     - 60.3 ps
+     - 30 ps
