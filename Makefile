@@ -39,11 +39,12 @@ early:
 # report before the target fails.
 SIGNOFF_FLAGS ?=
 SIGNOFF_JOBS ?= 8
-FINAL = $(FLOW_WORK)/results/asap7/laiwu_gemv/base
+FINAL = $(FLOW_WORK)/results/asap7/laiwu_gemv/eco
 
 signoff:
 	$(MAKE) place floorcheck
 	$(MAKE) flow-final
+	$(MAKE) flow-eco
 	$(MAKE) -k -j 6 signoff-checks
 
 signoff-checks: signoff-run design-checks scan-shift scan-shift-cases routed-run fourstate xbar-report handoff

@@ -21,7 +21,7 @@ FLOW_LOGS = $(abspath $(FLOW_WORK))/logs/asap7/laiwu_gemv/base
 FLOW_SLOW_LIBS = $(shell $(FLOW_MAKE) -s print-SLOW_LIB_FILES | sed -n 's/^SLOW_LIB_FILES: //p')
 FLOW_OPENROAD = openroad -exit -no_init -threads $(FLOW_CORES)
 
-.PHONY: flow-synth flow-floorplan place flow-final flow-eco floorcheck floorcheck-case flow-gate flow-clean
+.PHONY: flow-synth flow-floorplan place flow-final flow-eco flow-eco-route floorcheck floorcheck-case flow-gate flow-clean
 
 # Stages
 flow-synth:
@@ -40,20 +40,54 @@ place:
 flow-final:
 	$(FLOW_MAKE) finish
 
-# ECO on the routed database, as a flow variant of its own: timing repair
-# against extracted parasitics, incremental routing, then the flow's fill,
-# final report and GDS. Not part of make signoff yet: on run P4 its
-# incremental global route did not finish.
+# ECO on the routed database, as the flow variant eco: threshold-voltage
+# swaps against extracted parasitics (flow/eco_vt.tcl), which change no wire,
+# then the flow's final report and GDS. Each part runs under a time limit.
 FLOW_ECO_RESULTS = $(abspath $(FLOW_WORK))/results/asap7/laiwu_gemv/eco
+FLOW_ECO_LOGS = $(abspath $(FLOW_WORK))/logs/asap7/laiwu_gemv/eco
+FLOW_ECO_MINUTES = 40
 
 flow-eco:
 	mkdir -p $(FLOW_ECO_RESULTS)
-	cp $(FLOW_RESULTS)/5_route.odb $(FLOW_RESULTS)/5_route.sdc $(FLOW_ECO_RESULTS)/
-	rm -f $(FLOW_ECO_RESULTS)/6_*
-	$(FLOW_MAKE) FLOW_VARIANT=eco run RUN_SCRIPT=$(FLOW_ROOT)/flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco
-	grep -q "^After the ECO" $(abspath $(FLOW_WORK))/logs/asap7/laiwu_gemv/eco/5_4_eco.log
-	$(FLOW_MAKE) FLOW_VARIANT=eco do-finish do-gds
+	rm -f $(FLOW_ECO_RESULTS)/* $(FLOW_ECO_LOGS)/*.log
+	cp $(FLOW_RESULTS)/1_2_yosys.v $(FLOW_RESULTS)/5_route.sdc $(FLOW_RESULTS)/6_1_fill.odb $(FLOW_RESULTS)/6_1_fill.sdc $(FLOW_ECO_RESULTS)/
+	timeout -k 1m $(FLOW_ECO_MINUTES)m $(FLOW_MAKE) FLOW_VARIANT=eco run \
+		RUN_SCRIPT=$(FLOW_ROOT)/flow/eco_vt.tcl RUN_LOG_NAME_STEM=6_0_eco || \
+		{ echo "FAIL  the ECO stopped or passed $(FLOW_ECO_MINUTES) minutes (log $(FLOW_ECO_LOGS)/6_0_eco.log)"; exit 1; }
+	grep -q "^After the ECO" $(FLOW_ECO_LOGS)/6_0_eco.log || { echo "FAIL  the ECO log has no figures after the ECO"; exit 1; }
+	timeout -k 1m $(FLOW_ECO_MINUTES)m $(FLOW_MAKE) FLOW_VARIANT=eco do-6_final.sdc do-6_report do-gds || \
+		{ echo "FAIL  the ECO's final report or GDS stopped or passed $(FLOW_ECO_MINUTES) minutes"; exit 1; }
 	test -s $(FLOW_ECO_RESULTS)/6_final.gds
+
+# ECO with new cells and routing of the changed nets only (flow/eco_route.tcl),
+# as the flow variant eco_route. Outside make signoff: on run P4's database
+# its repair step worked, and its detailed route did not converge within
+# the memory left beside another route.
+FLOW_ECO_ROUTE_RESULTS = $(abspath $(FLOW_WORK))/results/asap7/laiwu_gemv/eco_route
+FLOW_ECO_ROUTE_LOGS = $(abspath $(FLOW_WORK))/logs/asap7/laiwu_gemv/eco_route
+FLOW_ECO_ROUTE_FINISH_MINUTES = 40
+
+# Each step must end within FLOW_ECO_MINUTES, and fails with this message if not
+define flow_eco_step
+	ECO_STEP=$(1) timeout -k 1m $(FLOW_ECO_MINUTES)m $(FLOW_MAKE) FLOW_VARIANT=eco_route run \
+		RUN_SCRIPT=$(FLOW_ROOT)/flow/eco_route.tcl RUN_LOG_NAME_STEM=5_4_eco_$(1); status=$$?; \
+	if [ $$status -eq 124 ] || [ $$status -eq 137 ]; then \
+		echo "FAIL  the ECO's $(1) step did not finish within $(FLOW_ECO_MINUTES) min (log $(FLOW_ECO_ROUTE_LOGS)/5_4_eco_$(1).log)"; exit 1; \
+	elif [ $$status -ne 0 ]; then \
+		echo "FAIL  the ECO's $(1) step stopped with status $$status (log $(FLOW_ECO_ROUTE_LOGS)/5_4_eco_$(1).log)"; exit 1; \
+	fi
+endef
+
+flow-eco-route:
+	mkdir -p $(FLOW_ECO_ROUTE_RESULTS)
+	cp $(FLOW_RESULTS)/1_2_yosys.v $(FLOW_RESULTS)/5_route.odb $(FLOW_RESULTS)/5_route.sdc $(FLOW_ECO_ROUTE_RESULTS)/
+	rm -f $(FLOW_ECO_ROUTE_RESULTS)/6_* $(FLOW_ECO_ROUTE_LOGS)/5_4_eco_*.log
+	$(call flow_eco_step,repair)
+	$(call flow_eco_step,route)
+	grep -q "^After the ECO" $(FLOW_ECO_ROUTE_LOGS)/5_4_eco_route.log || { echo "FAIL  the ECO log has no figures after the ECO"; exit 1; }
+	timeout -k 1m $(FLOW_ECO_ROUTE_FINISH_MINUTES)m $(FLOW_MAKE) FLOW_VARIANT=eco_route do-finish do-gds || \
+		{ echo "FAIL  the ECO's fill, final report or GDS stopped or passed $(FLOW_ECO_ROUTE_FINISH_MINUTES) minutes"; exit 1; }
+	test -s $(FLOW_ECO_ROUTE_RESULTS)/6_final.gds
 
 # Floorplan and scan targets on the placed design
 floorcheck:

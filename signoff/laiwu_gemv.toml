@@ -1,11 +1,14 @@
 include = "signoff/laiwu_gemv.limits.toml"
 design = "design.json"
 
+# The final database is the ECO's (flow variant eco), and the synthesized
+# netlist the flow's
 [vars]
-results = "build/flow/results/asap7/laiwu_gemv/base"
+results = "build/flow/results/asap7/laiwu_gemv/eco"
+synthesis = "build/flow/results/asap7/laiwu_gemv/base"
 
 [files]
-synth = "$results/1_2_yosys.v"
+synth = "$synthesis/1_2_yosys.v"
 odb = "$results/6_final.odb"
 gds = "$results/6_final.gds"
 
