@@ -432,6 +432,11 @@ held at 1 and both clocks at 10 ns. ``scan_en`` switches the scan flops and
 the test enables of the clock gates, and nothing in the block reads
 ``scan_mode``.
 
+A tester changes ``scan_en`` only while both clocks are stopped, at least
+9.996 ns (12 ``clk`` periods) before the next rising edge of ``clk`` and
+``reg_clk`` and at least 833 ps after the last. The flow times ``scan_en``
+on that assumption, and the scan shift simulation asserts it.
+
 .. list-table:: Scan chains (P4)
    :header-rows: 1
    :widths: 12 30 14 16 28
@@ -609,6 +614,26 @@ Hand-off views
 ASAP7 has one set of extraction rules, so the three SPEF files carry the same
 parasitics. The ``shift`` mode has no Liberty model, so the top level times
 it flat with the netlist, a SPEF and the ``shift`` SDC.
+
+Timing models
+-------------
+
+The Liberty models (``laiwu_gemv_SS.lib``, ``_TT.lib`` and ``_FF.lib``)
+cover the ``func`` mode. Setup and hold of every input include the block's
+5% OCV. Clock to output is the latest value at SS and TT and the earliest at
+FF, at the specification's 5 fF. On the other edge it is up to 71 ps off,
+and at 20 fF up to 5.6 ps optimistic (``build/handoff/port_timing.txt``, on
+run P4's database). Because the arcs already carry the block's OCV, the top
+level should not derate the block's instances again. ``rst_n`` and
+``reg_rst_n`` have no arc, nor have ``scan_en`` and ``scan_mode`` (constant
+in ``func``) or the unread inputs. The models are estimates, since the SRAMs
+have only a typical view, used at every corner with a 10% derate. No port
+path passes through an SRAM, but the clock tree that times the port
+registers also drives the SRAM clock pins. The hand-off SDCs tie the port
+budgets to one register for each clock, the one nearest the mean arrival at
+SS, TT and FF, and they read without the sign-off tool's SDC library.
+``make handoff`` compares every arc with the block's own port timing at the
+same corner and fails beyond 1 ps.
 
 Open items
 ==========

@@ -59,10 +59,10 @@ The test command, which CI runs (`.ci/run` installs what it uses and calls it):
 
     make ci
 
-It runs `signoff run signoff/laiwu_gemv.toml --only lock,design,bench,mutants,coverage`, the reference model's unit tests, the four-state reset check (`scripts/fourstate.sh`), the flow from synthesis through global and detailed placement with its gate (unmatched constraints, unconstrained endpoints, illegal placement, open supplies, in both modes), the floorplan and scan check and its failing case, and `signoff run --early` on the placed database. It takes about 30 minutes on 8 cores.
+It runs `signoff run signoff/laiwu_gemv.toml --only lock,design,bench,mutants,coverage`, the reference model's unit tests, the four-state reset check (`scripts/fourstate.sh`), the lookup latency check on every bench run with its failing case (`make latency`, `make latency-case`), and beside them the flow from synthesis through global and detailed placement with its gate (unmatched constraints, unconstrained endpoints, illegal placement, open supplies, in both modes); then the floorplan and scan check and its failing case, and `signoff run --early` on the placed database. It takes about 18 minutes on this machine.
 
-`make signoff` rebuilds everything from a clean checkout: the flow to a routed GDS (`make place floorcheck`, `make flow-final`), then, side by side, `signoff run signoff/laiwu_gemv.toml` with every check (`make signoff-run`) and the project's own checks: `make design-checks` (clock insertion, port-register spread and clock slew at every tree pin in both modes at SS, TT and FF, SLVT share and utilization), `make scan-shift` (a flush and a random pattern through all eight chains of the final netlist), `make routed-run` (the sustained workload on the final netlist against the chunk bound), `make fourstate` and `make xbar-report` (the crossbar's worst setup slack and peak congestion for the run record). It fails when any of them fails. The flow to GDS takes about 4 hours on 8 threads, most of it in detailed routing (2 h 26 min in P4), and the checks about 20 minutes.
+`make signoff` rebuilds everything from a clean checkout: the flow to a routed GDS (`make place floorcheck`, `make flow-final`), the ECO stage (`make flow-eco`: threshold-voltage swaps on the routed database against extracted parasitics, which change no wire, then the final report and GDS as the flow variant eco), then, side by side, `signoff run signoff/laiwu_gemv.toml` with every check (`make signoff-run`) and the project's own checks: `make design-checks` (clock insertion, port-register spread and clock slew at every tree pin in both modes at SS, TT and FF, SLVT share and utilization), `make scan-shift` (a flush and a random pattern through all eight chains of the final netlist, with a capture between them and the scan_en protocol asserted) and `make scan-shift-cases` (its failing cases), `make routed-run` (the sustained workload on the final netlist against the chunk bound), `make fourstate`, `make xbar-report` (the crossbar's worst setup slack and peak congestion for the run record) and `make handoff`. It fails when any of them fails. The flow to GDS takes about 3.5 hours on 8 threads, most of it in detailed routing, and the checks about 25 minutes.
 
-`make flow-eco` is the ECO stage for the last timing, slew and clock misses (`flow/eco.tcl`: extraction read back for each corner, a buffer for each SRAM clock pin, clock-driver upsizing, slew and hold repair, incremental routing). It is not part of `make signoff` yet, because on P4's routed database its incremental global route of the 7,920 changed nets did not finish (stopped twice after more than 10 minutes in maze routing); see the run record.
+`make handoff` builds the views for the top level into build/handoff/ from the final database: the GDS, a LEF abstract (pins where they are placed, signal layers obstructed, the M8 and M9 straps as supply pins), Liberty models of the functional mode at SS, TT and FF, the netlist with and without supplies, SPEF for each corner and an SDC for each mode. It reads each view back (the LEF with the kit's technology LEF, the Liberty in OpenSTA, the netlist against the LEF pins), compares the models' port timing with the block's own within 1 ps, and shows each check failing on a bad input from tests/cases/ (`make handoff-cases`).
 
-Other targets: `make model` (Murphi models, about 4 minutes at 6 threads), `make model-expect-fail` (the variants without the dispatch and vector rules must fail), `make place`, `make floorcheck`. Results go to build/, which may be a link to a cache folder.
+Other targets: `make flow-eco-route` (an ECO that adds cells and routes the changed nets only; outside `make signoff`, see the run records), `make mutant-proofs` (SBY proofs that the three surviving mutants change nothing outside their units), `make unit-area` (cells and area by unit), `make model` (Murphi models, about 4 minutes at 6 threads), `make model-expect-fail` (the variants without the dispatch and vector rules must fail), `make place`, `make floorcheck`. Results go to build/, which may be a link to a cache folder.
