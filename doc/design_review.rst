@@ -12,13 +12,13 @@ RTL was written (the specification, Protocol model). Its finding F2 is the
 case of R2-1, and F3 confirms the fix of DR-1.
 
 The fifth column names the test or run that covers each case, and the last
-says whether it has been run. Bench runs are named by their plusarg
+says whether it has been run. Testbench runs are named by their plusarg
 (``+test=...``), the Murphi models run with ``make model``, and timing and
 cell counts are taken from the run records in ``runs/``.
 
 Thirteen fixes can be taken out by a patch in ``tests/faults/``, named in
 the last column. Each patch is a ``[[fault]]`` of ``signoff/laiwu_gemv.toml``
-and must make the bench fail, and ``signoff run signoff/laiwu_gemv.toml
+and must make the testbench fail, and ``signoff run signoff/laiwu_gemv.toml
 --only faults`` passed 13 of 13, also within the whole sign-off run of run
 P4. Routed figures come from that run's sign-off timing (extracted
 parasitics, SS for setup), on the flow's routed database.
@@ -48,9 +48,9 @@ parasitics, SS for setup), on the flow's routed database.
      - Run and passing. Fault ``dr1_slot_parity``.
    * - DR-2
      - After an odd number of STARTs, ``rst_n`` alone clears the core's
-       last-seen START toggle, and the core starts a job nobody asked for.
-       ``reg_rst_n`` alone flips the toggle and does the same with reset
-       values.
+       last-seen START toggle, and the core starts a job that was never
+       requested. ``reg_rst_n`` alone flips the toggle and does the same with
+       reset values.
      - high
      - Each reset is also synchronized into the other domain. While either
        side is in reset, and for a window after, edge detectors copy their
@@ -192,7 +192,7 @@ parasitics, SS for setup), on the flow's routed database.
        ``reg_rst_n`` alone the register side reads idle while the core runs,
        and a new START reaches a busy core. After ``rst_n`` alone during a
        job, the register side keeps the last status it had and reads busy
-       for ever.
+       forever.
      - medium
      - After either reset ends the core sends its status once. The register
        side reads STALE and BUSY until it arrives, and START is refused

@@ -12,7 +12,7 @@ specification explains how the block produces it.
 
 A job has R rows (1 to 1024) and K chunks (1 to 65,535) of 64 columns. The
 block is built with the parameter LANES, allowed from 12 to 18 and set to 12
-in the trial netlist, which the LANES register reports.
+in the frozen RTL, which the LANES register reports.
 
 Ports
 =====
@@ -198,7 +198,7 @@ timing budget of each interface is given in the specification, Port budgets.
      - output of scan chain 7
 
 The scan chains are added by the flow. In the RTL ``scan_in`` is unread and
-``scan_out`` is tied to 0. In the trial placement chains 0 to 6 hold 1,537 or
+``scan_out`` is tied to 0. In the routed block chains 0 to 6 hold 1,537 or
 1,538 flops each and chain 7 holds 137, and the data inverts at every flop.
 Shifting is done in the shift mode (``scan_en`` and ``scan_mode`` high, both
 clocks at 10 ns), which the specification describes in Clocks, resets and
@@ -532,8 +532,8 @@ the same reg_clk cycle as the write that clears its bit leaves the bit set.
 A START that meets several refusal conditions sets one bit only, the first of
 START_RESET, START_BUSY and START_CONFIG that applies. During a core reset,
 for example, BUSY also reads 1 because STALE is set, but a START sets only
-START_RESET. Core-side events travel in the next status
-message and are ORed into ERROR when it arrives.
+START_RESET. Core-side events travel in the next status message and are ORed
+into ERROR when it arrives.
 
 Register port
 =============

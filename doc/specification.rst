@@ -16,14 +16,14 @@ small, flat and replicated. It is hardened in ASAP7 at 1.2 GHz (833 ps) as one
 level, ``laiwu_gemv``, sized for about 50,000 placed cells, with ten SRAM
 macros.
 
-RTL freeze is declared. The frozen RTL is the content of ``rtl/`` at commit
-05f17ef ("Cut the long placed paths in the RTL"), the last commit that changed
-it, and the core outline was set from it (Floorplan and clocking). From the
-freeze on, an RTL change needs a reason from a report, a review or a failing
-test, and the reason is written in its commit. LANES is 12, the lane count
-that came nearest the cell target after the first synthesis (Cells and area).
-Ports, stream formats and registers are specified in the interface
-document, and what the top level receives in the integration notes.
+The RTL is frozen at commit 05f17ef ("Cut the long placed paths in the RTL"),
+the last commit that changed ``rtl/``, and the core outline was set from it
+(Floorplan and clocking). From the freeze on, an RTL change needs a reason
+from a report, a review or a failing test, and the reason is written in its
+commit. LANES is 12, the lane count that came nearest the cell target after
+the first synthesis (Cells and area). Ports, stream formats and registers are
+specified in the interface document, and what the top level receives in the
+integration notes.
 
 Function
 ========
@@ -602,7 +602,7 @@ BUSY is set. A later review of the plan settled this rule (the design review,
 R2-3). Without it a reset of one side alone leaves the two sides disagreeing
 about whether a job runs. After ``reg_rst_n`` alone the register side would
 read idle while the core runs, and after ``rst_n`` alone it would read busy
-for ever.
+forever.
 
 Reset length
 ------------
@@ -831,15 +831,15 @@ this block's own share of the chip's drop.
      - over the SRAMs only: 0.216 um stripes every 2 um, with a via onto
        every M4 supply pin they cross
    * - stacks
-     - M2 to M9 at every M9 strap on every rail, two cuts wide; M5 to M8 over
-       the SRAMs, two cuts tall; M8 to M9 at every crossing
+     - M2 to M9 at every M9 strap on every rail, two cuts wide. M5 to M8 over
+       the SRAMs, two cuts tall. M8 to M9 at every crossing.
    * - M1, M2
      - 0.018 um rails on the rows
 
 We derive the grid from the current that one bump must spread. Run P4 drew
 97.9 mW at sign-off's 0.7 V supply (72.7 mW of it in the macros), so each
 rail carries 140 mA. The die holds 16 VDD and 14 VSS bumps, 8.8 and 10 mA
-each on average. The bank row is the hot spot: its 75 mA per rail on
+each on average. The bank row is the hot spot. Its 75 mA per rail on
 105 x 42 um is fed by about five bumps of each rail, 15 mA each. The budget
 is 3% of 0.7 V, 21 mV per rail. The grid aims at 2.5% (17.5 mV), so that
 the power of the routed design can grow by a fifth before the limit is
@@ -1074,7 +1074,8 @@ the builder's write sat in this stage, and the path came to about 873 ps
 (the design review, DR-6). R1 now carries the route, and the write's hold
 delay sits ahead of the select. At the trial placement the worst ``u_xbar``
 path is such an X2 path, from an R1 register to a bank address pin, with
--0.3 ps of setup slack. The routed figure is still to come.
+-0.3 ps of setup slack. Routed, it had +1.9 ps in run P4, the block's worst
+setup path.
 
 M3 starts at the bank clock pin. The read takes 240 ps with the derate (an
 estimate), and the merge compare runs beside it from registered addresses, so
@@ -1737,8 +1738,8 @@ The top-level testbench (``tb/laiwu_gemv_tb.sv``) checks the block at its
 ports only, against its own model of the function and of the interface
 document. Sign-off runs its twelve runs on the RTL, on the synthesized and the
 final netlist and for every mutant. Two checks of this section look inside the
-block, so they run outside the sign-off bench, which may not reach inside the
-design.
+block, so they run outside the sign-off testbench, which may not reach inside
+the design.
 
 Lookup latency
 --------------
@@ -1775,8 +1776,8 @@ Mutants
 -------
 
 Sign-off draws 30 mutants over all modules and 20 more in control logic. On
-the frozen RTL the testbench catches 28 of the 30 and 19 of the 20, where the
-bars are 26 and 14. The three survivors change nothing that leaves their
+the frozen RTL the testbench catches 28 of the 30 and 19 of the 20, against
+thresholds of 26 and 14. The three survivors change nothing that leaves their
 units, so no test at the ports can catch them, and sign-off cannot decide them
 within its time limit. ``scripts/mutant_proofs.sh`` (``make mutant-proofs``,
 about four minutes) proves each with SBY and smtbmc on z3. It works on copies
@@ -1795,7 +1796,7 @@ pass on their own.
      - Why the ports cannot see it
      - Proof (``tests/cases/mutant_proofs``)
    * - 9 (all)
-     - In ``u_outlier_in``, ``skid_valid | take_in`` stuck at 1: the output
+     - In ``u_outlier_in``, ``skid_valid | take_in`` stuck at 1. The output
        word loads in every cycle in which the output register is free.
      - The word then also loads when nothing is taken, but ``m_valid`` falls
        at the same edge, so the word differs only while ``m_valid`` is low.

@@ -1,13 +1,11 @@
-# Hand-off views for the top level, from the final database (HANDOFF_RESULTS=DIR
-# for another database, HANDOFF_OUT=DIR for another folder)
+# Hand-off views for the top level
 
 HANDOFF_RESULTS ?= $(FINAL)
 HANDOFF_OUT ?= build/handoff
 
 .PHONY: handoff handoff-cases
 
-# GDS, LEF, netlists, SPEF, Liberty and SDC, then their read-back and the
-# cases that each check must refuse
+# Views, their read-back and the cases each check must refuse
 handoff:
 	scripts/handoff.sh $(HANDOFF_RESULTS) $(HANDOFF_OUT)
 

@@ -1,16 +1,11 @@
-"""Print the [power] feed points of signoff/laiwu_gemv.toml, one set for each bump.
+"""Print the [power] feed points of signoff/laiwu_gemv.toml, one set for each bump."""
 
-usage: bump_sources.py
-
-The chip's bumps sit on a 50 um grid for each rail, the VSS grid offset by
-27.5 um in x and 25 um in y from the VDD one, so that every bump is centred
-on an M9 strap of its rail. A bump's pad (taken as 16 um) lands on every
-strap of its rail that runs under it, so each such strap gets a feed point
-at the bump's height. The M9 straps of the frozen outline repeat every
-5 um from x = 2.08 (VDD) and x = 4.58 (VSS) to the core's east edge, over
-the macros too, and run from y = 1.07 to 85.33.
-"""
-
+# Bumps sit on a 50 um grid for each rail, the VSS grid offset by 27.5 um in x
+# and 25 um in y, so that every bump is centred on an M9 strap of its rail. A
+# 16 um pad lands on every strap of its rail that runs under it, and each such
+# strap gets a feed point at the bump's height. The M9 straps of the frozen
+# outline repeat every 5 um from x = 2.08 (VDD) and x = 4.58 (VSS) to the core's
+# east edge, over the macros too, and run from y = 1.07 to 85.33.
 PITCH = 50.0
 PAD = 16.0
 STRAP_PITCH = 5.0

@@ -36,9 +36,9 @@ proc area {master} {
 }
 
 # Cells by flavour
-# Counted: every standard cell of LEF class CORE, with the tie cells. Not
-# counted: fill and decap (CORE SPACER), taps (CORE WELLTAP) and the SRAM
-# macros. The flavour is the master's suffix (_L, _R, _SL).
+# Standard cells of LEF class CORE and the tie cells are counted. Fill and
+# decap (CORE SPACER), taps (CORE WELLTAP) and the SRAM macros are not. The
+# flavour is the master's suffix (_L, _R, _SL).
 set cells 0
 set flavours {L 0 R 0 SL 0}
 set cell_area 0.0

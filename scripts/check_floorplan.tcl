@@ -150,8 +150,7 @@ foreach {first second} $pin_edges {
 }
 check {$paired == 4} "$paired of 4 bank pairs face a shared 8 um channel"
 
-# Keep-outs: no cell within the row halo of a macro, and a soft blockage
-# along each macro's pin edge
+# Macro halos and pin-edge keep-outs
 set halo [expr {round([setting MACRO_ROWS_HALO_X] * [$block getDbUnitsPerMicron])}]
 set intruders 0
 foreach inst [$block getInsts] {
@@ -229,7 +228,7 @@ foreach bterm [$block getBTerms] {
 }
 check {![llength $misplaced]} "pins on their interface's edge and layers ([llength $misplaced] misplaced: [lrange $misplaced 0 5])"
 
-# Scan: every register is a scan flop on exactly one chain
+# Scan flops and chains
 proc clock_root {iterm} {
   set net [$iterm getNet]
   for {set depth 0} {$depth < 32 && $net ne "NULL"} {incr depth} {
@@ -353,7 +352,7 @@ foreach {domain count} [list clk [setting SCAN_CHAINS_CLK] reg_clk [setting SCAN
   check {[llength $found] == $count && $spread <= 1} "$domain has [llength $found] chains of $found flops (expected $count, equal within one)"
 }
 
-# Power: straps on M8 and M9 only, supply pins on M9
+# Supply straps and pins
 set straps {}
 set strays 0
 foreach net [$block getNets] {

@@ -212,8 +212,8 @@ if {$unclocked} {
   fail "$unclocked register clock pins are on no clock tree ($where)"
 }
 
-# Every clock net must carry parasitics. Dummy loads of the tree drive no
-# net, so only drivers with loads are judged.
+# Clock net parasitics
+# Dummy loads of the tree drive no net, so only drivers with loads are judged.
 tee -quiet -variable annotation {report_parasitic_annotation -report_unannotated}
 set unannotated 0
 foreach line [split $annotation "\n"] {

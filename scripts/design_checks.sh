@@ -1,5 +1,6 @@
 #!/bin/bash
-# Clock tree, Vt and utilization checks: design_checks.sh [DATABASE] [FOLDER]
+# Clock tree, Vt and utilization checks
+# Usage: scripts/design_checks.sh [DATABASE [FOLDER]]
 
 set -u -o pipefail
 

@@ -44,7 +44,7 @@ if {[catch {check_placement -verbose} message]} {
   fail "check_placement: $message"
 }
 
-# Supplies: every supply pin on its net, every net on the grid
+# Supply pins and power grid
 set block [ord::get_db_block]
 set open 0
 foreach inst [$block getInsts] {

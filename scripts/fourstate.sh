@@ -1,5 +1,5 @@
 #!/bin/bash
-# Four-state (Icarus) simulation: no control output of laiwu_gemv is X or Z after reset.
+# Four-state (Icarus) check that no control output of laiwu_gemv is X or Z after reset
 # Extra arguments go to iverilog, for example -DFOURSTATE_RESET_OFF.
 set -u
 cd "$(dirname "$0")/.."
@@ -16,7 +16,7 @@ fi
 vvp -n "$work/fourstate.vvp" > "$work/fourstate.log" 2>&1
 status=$?
 cat "$work/fourstate.log"
-# an assertion of the RTL that fires in four-state simulation fails the check too
+# An RTL assertion that fires in four-state simulation also fails the check
 if [ $status -ne 0 ] || grep -q '^ERROR' "$work/fourstate.log" || ! grep -q '^FOURSTATE PASS' "$work/fourstate.log"; then
   exit 1
 fi

@@ -14,8 +14,9 @@ view.load_layout(gds_file, True)
 view.load_layer_props(lyp_file)
 view.max_hier()
 
-# Signal layers only: the M8 and M9 straps would cover the whole block, and
-# the cells' own layers below M2 add nothing at this scale
+# Signal layers only
+# The M8 and M9 straps would cover the whole block, and the cells' own layers
+# below M2 add nothing at this scale.
 shown = {"M2": 0x3050ff, "M3": 0xff3030, "M4": 0x30d050, "M5": 0xffd020, "M6": 0xd040ff, "M7": 0x30e0e0}
 layer = view.begin_layers()
 while not layer.at_end():

@@ -1,14 +1,16 @@
-# Global route of a placed database, to judge congestion before the clock tree.
-# Same layers and adjustment as the platform's global route. Reports overflow
-# and the u_xbar region's bounding box.
+# Congestion of a placed database before the clock tree
+
 set libs $::env(FLOW_HOME)/platforms/asap7/lib/NLDM
 foreach lib [glob $libs/*_LVT_SS_*.lib*] { read_liberty $lib }
 read_db $::env(PROBE_DB)
 source $::env(FLOW_HOME)/platforms/asap7/setRC.tcl
+
+# Layers and adjustment of the platform's global route
 set_routing_layers -signal M2-M7
 set_global_routing_layer_adjustment M2-M7 0.25
 global_route -allow_congestion -congestion_report_file $::env(PROBE_REPORT) -verbose
 
+# u_xbar region
 set block [ord::get_db_block]
 set xmin 1e9; set ymin 1e9; set xmax -1e9; set ymax -1e9
 foreach inst [$block getInsts] {

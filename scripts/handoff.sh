@@ -1,5 +1,6 @@
 #!/bin/bash
-# Hand-off views of the final database and their read-back: handoff.sh [RESULTS] [FOLDER] [cases]
+# Hand-off views of the final database and their read-back
+# Usage: scripts/handoff.sh [RESULTS [FOLDER [cases]]]
 
 set -u -o pipefail
 

@@ -1,5 +1,4 @@
-# Read-back of the LEF abstract with the kit's technology LEF, against the
-# final database: outline, pins, supply straps and obstructions
+# Read-back of the LEF abstract against the final database
 
 set failures 0
 set passes 0
@@ -143,8 +142,9 @@ dict for {name pin} $lef_pins {
   check {[$block findBTerm $name] ne "NULL"} "$abstract has a pin $name that the database lacks"
 }
 
-# Obstructions: the whole outline on every signal layer, and on the supply
-# layers every database shape that is not a pin lies in one
+# Obstructions
+# The whole outline is obstructed on every signal layer, and on the supply
+# layers every database shape that is not a pin must lie in an obstruction.
 set obstructions {}
 foreach box [$master getObstructions] {
   dict lappend obstructions [[$box getTechLayer] getName] [lrange [shape - $box $lef_dbu] 1 end]

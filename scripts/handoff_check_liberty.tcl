@@ -1,5 +1,4 @@
-# Read-back of a hand-off Liberty model: it reads, links under a small top,
-# has the netlist's pins, and times its ports as the routed block does
+# Read-back of a hand-off Liberty model against the routed block
 
 set failures 0
 

@@ -1,5 +1,4 @@
-# Read-back of a hand-off SDC on its own, with the hand-off netlist and the
-# kit's Liberty and nothing else
+# Read-back of a hand-off SDC with only its netlist and the kit's Liberty
 
 set failures 0
 
@@ -42,7 +41,8 @@ proc ::sta::sta_warn {id message} {
   incr ::warnings
   ::sta::sta_warn_counted $id $message
 }
-# The flow's own setting must not reach it, since the top reads it without
+# SCAN_EN_FREE is the flow's own setting, and the top level reads the SDC
+# without it
 unset -nocomplain ::env(SCAN_EN_FREE)
 if {[catch {source $::env(HANDOFF_SDC)} message]} {
   fail "$sdc stops: $message"

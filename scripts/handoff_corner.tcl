@@ -57,8 +57,8 @@ read_spef $spef
 # Constraints without input drivers
 # write_timing_model would count the clock port's driving cell into every
 # arc, so the functional SDC is read without its set_driving_cell. With
-# clock_tree_built unset, at_mean_arrival puts the port budgets against the clock
-# port, which is where the model's arcs are taken from.
+# clock_tree_built unset, at_mean_arrival puts the port budgets against the
+# clock port, which is where the model's arcs are taken from.
 set file [open $sdc]
 set lines [split [read $file] "\n"]
 close $file

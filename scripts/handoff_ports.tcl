@@ -1,10 +1,4 @@
-# Port timing as a Liberty model states it, for the flat block and its model
-#
-# Every input arrives with an ideal edge at the clock edge, every output
-# carries the specification's load and no external delay, and the clock is
-# ideal at its pin. The figures then read like Liberty arcs: setup and hold
-# of each input against its clock pin, and the latest and earliest clock to
-# output of each output, in ps.
+# Port timing of the flat block and of its Liberty model, in the same terms
 
 # SDC statements, continuation lines joined
 proc sdc_statements {path} {
@@ -23,8 +17,10 @@ proc port_names {text} {
 }
 
 # An SDC of the timer's own writing, with one zero delay at each port against
-# its clock, and without the derates and exceptions that the model's arcs
-# already hold
+# its clock. Every input then arrives with an ideal edge at the clock edge and
+# every output carries the specification's load and no external delay, so the
+# figures read like Liberty arcs. The derates and exceptions are left out
+# because the model's arcs already hold them.
 proc write_port_sdc {effective path} {
   set out [open $path w]
   puts $out "# Written by scripts/handoff_ports.tcl from [file tail $effective]: port delays at zero, no derates or exceptions"
@@ -107,10 +103,10 @@ proc figure {value} {
   return [format %.3f $value]
 }
 
-# One row a port: name, direction, class, clock and four figures. For an
-# input they are setup rise and fall, then hold rise and fall; for an output
-# the latest rise and fall, then the earliest rise and fall. An input with a
-# bound from the pin itself is asynchronous and gets no figures.
+# One row a port: name, direction, class, clock and four figures in ps. For
+# an input they are setup rise and fall, then hold rise and fall. For an output
+# they are the latest clock to output, rise and fall, then the earliest. An
+# input with a bound from the pin itself is asynchronous and gets no figures.
 proc port_rows {paths {directions {input output}}} {
   set setting [port_setting $paths]
   set rows {}

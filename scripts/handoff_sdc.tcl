@@ -1,5 +1,4 @@
-# Hand-off SDC of one mode: the committed SDC with its port budgets tied to
-# fixed registers, so that it reads without sign-off's SDC library
+# Hand-off SDC of one mode, readable without sign-off's SDC library
 
 proc stop {what} {
   puts "FAIL  $what"
@@ -40,7 +39,9 @@ foreach corner $corners {
 set ::clock_tree_built 1
 source $sdc
 
-# The library's lines, each replaced by what it gave here
+# Port budgets tied to fixed registers
+# The library's source line is dropped, and each at_mean_arrival call is
+# replaced by what it gave here.
 set file [open $sdc]
 set text [read $file]
 close $file

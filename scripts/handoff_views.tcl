@@ -72,8 +72,8 @@ foreach master [dict keys $masters] {
 
 # Supply shapes on the supply layers
 # Straps (STRIPE) are the pins. The other shapes there are the landings of
-# the via stacks under the top straps, each a few tens of nanometres long;
-# they are obstructed, merged into one rectangle per column.
+# the via stacks under the top straps, each a few tens of nanometres long.
+# They are obstructed, merged into one rectangle per column.
 set pin_shapes {}
 set columns {}
 foreach net [$block getNets] {

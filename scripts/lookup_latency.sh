@@ -1,5 +1,5 @@
 #!/bin/bash
-# Lookup latency: every bench run on the RTL with tb/laiwu_lane_latency.sv bound into the lanes.
+# Lookup latency over every testbench run, with tb/laiwu_lane_latency.sv bound into the lanes
 # Usage: scripts/lookup_latency.sh [RTL_DIR [WORK_DIR]]
 set -u
 cd "$(dirname "$0")/.."
@@ -19,7 +19,7 @@ if ! verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-s
   exit 1
 fi
 
-# runs and period as the sign-off bench has them
+# Runs and clock period of the sign-off testbench
 mapfile -t runs < <(python3 -c 'import json; [print(r) for r in json.load(open("design.json"))["bench"]["plusargs"]]')
 period=$(python3 -c 'import json; print(json.load(open("design.json"))["clocks"][0]["period_ns"])')
 if [ "${#runs[@]}" -eq 0 ] || [ -z "$period" ]; then

@@ -208,7 +208,7 @@ set index 0
 foreach chain $chains {
   lassign $chain domain order
 
-  # Head: scan_in through its own port buffer
+  # Chain head behind its own scan_in buffer
   set scan_in [$block findBTerm "scan_in\[$index\]"]
   if {$scan_in eq "NULL"} {
     utl::error FLW 32 "no port scan_in\[$index\] for chain $index"
@@ -237,7 +237,7 @@ foreach chain $chains {
     }
   }
 
-  # Tail: the last QN replaces the tie cell on scan_out, behind a port buffer
+  # The last QN replaces the tie cell on scan_out, behind a port buffer
   set scan_out [$block findBTerm "scan_out\[$index\]"]
   if {$scan_out eq "NULL"} {
     utl::error FLW 33 "no port scan_out\[$index\] for chain $index"

@@ -25,7 +25,7 @@ UNITS = [
 GATE = 'laiwu_clock_gate'
 SRAM = 'laiwu_sram_'
 
-# instance names of the top level, for the flops of the flat netlist
+# Top-level instances, for the flops of the flat netlist
 INSTANCES = {
     'u_lane': 'laiwu_lane', 'u_xbar': 'laiwu_xbar', 'u_builder': 'laiwu_builder', 'u_bank': 'laiwu_bank',
     'u_accum': 'laiwu_accum', 'u_index_in': 'laiwu_skid', 'u_act_in': 'laiwu_skid', 'u_outlier_in': 'laiwu_skid',
@@ -71,9 +71,8 @@ areas = liberty_areas(sys.argv[3:])
 modules = stat['modules']
 
 
-# Subtree totals of a module: cells and area, split into logic, clock gates
-# and SRAM macros, plus the flops in the logic. Cell types that are modules
-# are named without the leading backslash of their key.
+# Cell types that are modules are named without the leading backslash of
+# their key.
 def module_key(cell_type):
     for key in (cell_type, '\\' + cell_type):
         if key in modules:
@@ -81,6 +80,8 @@ def module_key(cell_type):
     return None
 
 
+# Subtree totals of cells and area by logic, clock gates and SRAM macros, with
+# the flops in the logic
 def subtree(module, memo={}):
     if module in memo:
         return memo[module]
@@ -124,14 +125,14 @@ for cell_type, count in modules[top]['num_cells_by_type'].items():
     for field in ('gate_cells', 'gate_area', 'sram_cells', 'sram_area'):
         rest[field] += count * totals[field]
 
-# top-level cells outside every unit
+# Top-level cells outside every unit
 for cell_type, count in modules[top]['num_cells_by_type'].items():
     if not module_key(cell_type):
         units['top level']['cells'] += count
         units['top level']['area'] += count * areas[cell_type]
 instances['top level'] = 1
 
-# flops of the flat netlist by instance name, and the scan swap
+# Flops of the flat netlist by instance name, and the scan swap
 flat_flops = collections.Counter()
 flop_masters = collections.Counter()
 flat_cells = 0
@@ -160,7 +161,7 @@ for master, count in flop_masters.items():
         sys.exit('unit_area: no Liberty area for %s or %s' % (master, scan))
     scan_area += count * (areas[scan] - areas[master])
 
-# table
+# Table
 logic_cells = sum(u['cells'] for u in units.values())
 logic_area = sum(u['area'] for u in units.values())
 standard_cells = logic_cells + rest['gate_cells']

@@ -1,5 +1,5 @@
 #!/bin/bash
-# Cells and area by unit: the flow's synthesis with every module kept, yosys stat, and scripts/unit_area.py
+# Cells and area of laiwu_gemv by unit
 # Usage: scripts/unit_area.sh [FLAT_NETLIST [WORK_DIR]]
 set -eu
 cd "$(dirname "$0")/.."
@@ -27,5 +27,6 @@ test -n "$libs" || { echo "unit_area: the flow gives no LIB_FILES"; exit 1; }
 } > "$work/stat.ys"
 yosys -q -s "$work/stat.ys" > "$work/stat.log" 2>&1 || { tail -20 "$work/stat.log"; exit 1; }
 
+# Unit table
 # shellcheck disable=SC2086
 python3 scripts/unit_area.py "$work/stat.json" "$flat" $libs | tee "$work/unit_area.rst"

@@ -170,18 +170,18 @@ if {$unannotated > 0.05 * $nets} {
 puts "parasitics: $parasitics, $unannotated unannotated and $partial partially annotated drivers"
 
 # Constraints
-# Functional mode as sign-off reads it, against the built tree: without
-# SCAN_EN_FREE, so scan_en and scan_mode are held at 0.
+# Functional mode against the built tree, as sign-off reads it. SCAN_EN_FREE
+# is cleared, so scan_en and scan_mode are held at 0.
 unset -nocomplain ::env(SCAN_EN_FREE)
 set ::clock_tree_built 1
 read_sdc $sdc
 set_propagated_clock [all_clocks]
 
 # Crossbar setup slack
-# Worst of two searches: paths through any pin of a u_xbar cell, which takes
-# in those that start at its registers, and paths to its registers' data
-# pins. Yosys keeps the instance prefix only on registers, so the crossbar's
-# logic between them is reached through their pins.
+# The worse of two searches is kept, one through every pin of a u_xbar cell
+# and one to its registers' data pins. Yosys keeps the instance prefix only on
+# registers, so the crossbar's logic between them is reached through their
+# pins.
 set xbar_pins [get_pins -of_objects [get_cells u_xbar.*]]
 set xbar_ends {}
 foreach pin [all_registers -data_pins] {

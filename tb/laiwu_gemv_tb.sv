@@ -166,7 +166,7 @@ module laiwu_gemv_tb;
   real last_clk_rise_ns = 0.0;
   real last_reg_rise_ns = 0.0;
   // The models start out of reset, so nothing is judged until the reset has
-  // reached them; gate-level runs start from random state.
+  // reached them. Gate-level runs start from random state.
   logic [2:0] core_sync = 3'b111;
   bit core_in_reset = 1'b0;
   bit core_reset_at_edge = 1'b0;
@@ -239,8 +239,9 @@ module laiwu_gemv_tb;
     end
   endtask
 
-  // Synchronizer models follow the specification: stage1 takes the pin at
-  // the first edge, reset (from stage3) is seen by the logic from the fourth.
+  // Reset synchronizer models
+  // stage1 takes the pin at the first edge, and the logic sees reset (from
+  // stage3) from the fourth.
   always @(posedge clk) begin
     core_reset_at_edge = !core_sync[2];
     core_sync = {core_sync[1:0], rst_n};
@@ -354,8 +355,9 @@ module laiwu_gemv_tb;
     end
   endfunction
 
-  // Stream drivers and result monitor. Inputs change at the falling edge; a
-  // transfer happens at the next rising edge when valid and ready are high.
+  // Stream drivers and result monitor
+  // Inputs change at the falling edge, and a transfer happens at the next
+  // rising edge when valid and ready are high.
   always @(negedge clk) begin
     int unsigned garbage;
 
@@ -516,7 +518,7 @@ module laiwu_gemv_tb;
       reg_access(1'b0, address, 32'h0, data);
     endtask
 
-    // Holds a read request for a number of reg_clk cycles; every other cycle is a new access.
+    // Holds a read request for a number of reg_clk cycles. Every other cycle is a new access.
     task held_read(input logic [15:0] address, input int cycles, input logic [31:0] expected, output int acks);
       @(negedge reg_clk);
       host_reg_req = 1'b1;
@@ -563,7 +565,7 @@ module laiwu_gemv_tb;
         abort_run($sformatf("engine not idle after %0d STATUS polls (STATUS 0x%x)", polls, status));
     endtask
 
-    // Polls STATUS until neither STALE nor CORE_RESET is shown; BUSY is left to the caller.
+    // Polls STATUS until neither STALE nor CORE_RESET is shown. BUSY is left to the caller.
     task wait_settled(output logic [31:0] status, output real settled_ns);
       int polls;
       polls = 0;
@@ -1441,7 +1443,7 @@ module laiwu_gemv_tb;
       start_job(second);
       finish_job(second);
 
-      // the same data twice: the second job must not add the first job's sums
+      // the same data twice, without the first job's sums in the second
       first = random_job(5, 1, 1, 30);
       run_job(first);
       second = new_job(5, 1, 1);
@@ -1841,7 +1843,7 @@ module laiwu_gemv_tb;
         fail("bench: outlier range job");
       run_job(job);
 
-      // an outlier TLAST early: the rest of the list belongs to the next chunk
+      // an early outlier TLAST, after which the rest of the list belongs to the next chunk
       job = new_job(40, 3, 1);
       add_index_rows(job, ROWS_UNIFORM);
       add_random_vectors(job);
@@ -1866,7 +1868,7 @@ module laiwu_gemv_tb;
       check_errors();
       run_job(random_job(20, 1, 1, 10));
 
-      // codebook TLAST missing: the load still fills all 128 beats, then a normal load
+      // a missing codebook TLAST, with the load still filling all 128 beats, then a normal load
       content_without_tlast: begin
         codebook_t content;
         content = random_codebook();
@@ -1935,7 +1937,7 @@ module laiwu_gemv_tb;
       end
 
       // A START taken before the reset ran, or was aborted or abandoned with
-      // the reset; one that arrived while the register side was STALE or saw
+      // the reset. One that arrived while the register side was STALE or saw
       // CORE_RESET was refused.
       reg_read(ADDR_ERROR, value);
       allowed = (mode == RESET_REG) ? (1 << ERR_START_BUSY) :
@@ -2023,7 +2025,7 @@ module laiwu_gemv_tb;
 
       load_both_codebooks();
 
-      // mid-job with the lanes stalled: no outlier beats, so rows back up
+      // mid-job with the lanes stalled, rows backed up behind withheld outlier beats
       job = random_job(8 * lanes, 2, 0, 10);
       wait_idle(status);
       foreach (job.index_beats[n])
@@ -2136,7 +2138,7 @@ module laiwu_gemv_tb;
       finish_job(job);
       case_name = "";
 
-      // a long reset: CORE_RESET, STALE and BUSY shown, START refused
+      // a long reset, with CORE_RESET, STALE and BUSY shown and START refused
       reg_write(ADDR_ROWS, 10);
       reg_write(ADDR_CHUNKS, 1);
       core_reset_assert();
@@ -2186,7 +2188,7 @@ module laiwu_gemv_tb;
 
       load_both_codebooks();
 
-      // idle: registers return to reset values and ERROR clears
+      // idle, with the registers back at reset values and ERROR cleared
       reg_write(ADDR_ROWS, 0);
       reg_write(ADDR_CONTROL, 1);
       wait_error_bits(1 << ERR_START_CONFIG);
@@ -2233,7 +2235,7 @@ module laiwu_gemv_tb;
       wait_settled(status, settled_ns);
       check_errors();
 
-      // mid-job: the job continues, the registers reset, START is refused while STALE
+      // mid-job, where the job continues, the registers reset and START is refused while STALE
       set_stalls(20, 20, 20, 20);
       job = random_job(200, 3, 0, 10);
       wait_idle(status);
