@@ -19,23 +19,18 @@ source $::env(FUNC_SDC)
 set_propagated_clock [all_clocks]
 
 # Extracted parasitics
-# The platform gives M8 and M9 no resistance, and extraction needs one for
-# the macros' straps. The values are the extraction rules'. Each corner
-# reads the SPEF itself, since a single read leaves the fast corner's hold
-# a few ps off.
-set_layer_rc -layer M8 -resistance 8.4e-3
-set_layer_rc -layer M9 -resistance 8.9e-3
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $::env(RCX_RULES)
-write_spef $::env(RESULTS_DIR)/6_eco.spef
-read_spef -corner slow $::env(RESULTS_DIR)/6_eco.spef
-read_spef -corner fast $::env(RESULTS_DIR)/6_eco.spef
+# The flow's final report extracted the same wires, so its SPEF is read for
+# each corner. Extracting here would reorder the wires and lose the router's
+# patch shapes from the database, and so from the GDS.
+read_spef -corner slow $::env(RESULTS_DIR)/6_base.spef
+read_spef -corner fast $::env(RESULTS_DIR)/6_base.spef
 
 # Margins, in ps
 # Sign-off also times the typical corner, which lies between the two here.
 set setup_margin 2.0
 set hold_margin 2.0
 set setup_room 20.0
+set last_room 8.0
 
 proc picoseconds {seconds} {
   return [format %.1f [expr {$seconds * 1e12}]]
@@ -73,14 +68,18 @@ proc flavour_of {master_name} {
   return {}
 }
 
-proc swappable {inst} {
+proc swappable {inst {flops 0}} {
   set master [[$inst getMaster] getName]
-  if {[[$inst getMaster] isBlock] || [regexp {^(SDF|DFF|ICG|DHL|DLL|TAP|FILL|DECAP)} $master]} {
+  if {[[$inst getMaster] isBlock] || [regexp {^(ICG|DHL|DLL|TAP|FILL|DECAP)} $master]} {
+    return 0
+  }
+  set sequential [regexp {^(SDF|DFF)} $master]
+  if {$sequential && !$flops} {
     return 0
   }
   foreach iterm [$inst getITerms] {
     set net [$iterm getNet]
-    if {$net ne "NULL" && [$net getSigType] eq "CLOCK"} {
+    if {$net ne "NULL" && [$net getSigType] eq "CLOCK" && !($sequential && [[$iterm getMTerm] getName] eq "CLK")} {
       return 0
     }
   }
@@ -107,14 +106,14 @@ proc swap {inst step} {
 }
 
 # Cells that drive a pin of the path
-proc path_cells {path_end} {
+proc path_cells {path_end {flops 0}} {
   set cells {}
   foreach pin [[$path_end path] pins] {
     if {[$pin is_top_level_port] || ![$pin is_driver]} {
       continue
     }
     set inst [[sta::sta_to_db_pin $pin] getInst]
-    if {[swappable $inst]} {
+    if {[swappable $inst $flops]} {
       lappend cells $inst
     }
   }
@@ -154,36 +153,40 @@ for {set round 0} {$round < 6} {incr round} {
 # setup path through it keeps setup_room at SS. Faster cells from the setup
 # rounds may have made these misses, and this step takes them back where
 # setup allows.
-for {set round 0} {$round < 6} {incr round} {
-  set ends [path_ends min fast $hold_margin]
-  set count [llength $ends]
-  if {!$count} {
-    break
-  }
-  set cells {}
-  foreach path_end [lrange $ends 0 499] {
-    lappend cells {*}[path_cells $path_end]
-  }
-  set swapped 0
-  foreach inst [lsort -unique $cells] {
-    set name [$inst getName]
-    set worst 1.0
-    foreach iterm [$inst getITerms] {
-      if {[$iterm isOutputSignal]} {
-        set pin [sta::find_pin "$name/[[$iterm getMTerm] getName]"]
-        set paths [sta::find_timing_paths -path_delay max -scenes slow -through $pin -group_path_count 1]
-        if {[llength $paths]} {
-          set worst [expr {min($worst, [[lindex $paths 0] slack])}]
+# A second phase takes the launch flops too and asks less setup room, for
+# the misses that the first leaves.
+foreach {phase room flops} [list 0 $setup_room 0 1 $last_room 1] {
+  for {set round 0} {$round < 6} {incr round} {
+    set ends [path_ends min fast $hold_margin]
+    set count [llength $ends]
+    if {!$count} {
+      break
+    }
+    set cells {}
+    foreach path_end [lrange $ends 0 499] {
+      lappend cells {*}[path_cells $path_end $flops]
+    }
+    set swapped 0
+    foreach inst [lsort -unique $cells] {
+      set name [$inst getName]
+      set worst 1.0
+      foreach iterm [$inst getITerms] {
+        if {[$iterm isOutputSignal]} {
+          set pin [sta::find_pin "$name/[[$iterm getMTerm] getName]"]
+          set paths [sta::find_timing_paths -path_delay max -scenes slow -through $pin -group_path_count 1]
+          if {[llength $paths]} {
+            set worst [expr {min($worst, [[lindex $paths 0] slack])}]
+          }
         }
       }
+      if {$worst * 1e12 > $room} {
+        incr swapped [swap $inst -1]
+      }
     }
-    if {$worst * 1e12 > $setup_room} {
-      incr swapped [swap $inst -1]
+    utl::info FLW 71 "hold phase $phase round $round: $count endpoints under $hold_margin ps, $swapped cells slower"
+    if {!$swapped} {
+      break
     }
-  }
-  utl::info FLW 71 "hold round $round: $count endpoints under $hold_margin ps, $swapped cells slower"
-  if {!$swapped} {
-    break
   }
 }
 

@@ -41,8 +41,9 @@ flow-final:
 	$(FLOW_MAKE) finish
 
 # ECO on the routed database, as the flow variant eco: threshold-voltage
-# swaps against extracted parasitics (flow/eco_vt.tcl), which change no wire,
-# then the flow's final report and GDS. Each part runs under a time limit.
+# swaps against the flow's extracted parasitics (flow/eco_vt.tcl), which
+# change no wire, then the flow's final report and GDS. Each part runs under
+# a time limit.
 FLOW_ECO_RESULTS = $(abspath $(FLOW_WORK))/results/asap7/laiwu_gemv/eco
 FLOW_ECO_LOGS = $(abspath $(FLOW_WORK))/logs/asap7/laiwu_gemv/eco
 FLOW_ECO_MINUTES = 40
@@ -51,6 +52,7 @@ flow-eco:
 	mkdir -p $(FLOW_ECO_RESULTS)
 	rm -f $(FLOW_ECO_RESULTS)/* $(FLOW_ECO_LOGS)/*.log
 	cp $(FLOW_RESULTS)/1_2_yosys.v $(FLOW_RESULTS)/5_route.sdc $(FLOW_RESULTS)/6_1_fill.odb $(FLOW_RESULTS)/6_1_fill.sdc $(FLOW_ECO_RESULTS)/
+	cp $(FLOW_RESULTS)/6_final.spef $(FLOW_ECO_RESULTS)/6_base.spef
 	timeout -k 1m $(FLOW_ECO_MINUTES)m $(FLOW_MAKE) FLOW_VARIANT=eco run \
 		RUN_SCRIPT=$(FLOW_ROOT)/flow/eco_vt.tcl RUN_LOG_NAME_STEM=6_0_eco || \
 		{ echo "FAIL  the ECO stopped or passed $(FLOW_ECO_MINUTES) minutes (log $(FLOW_ECO_LOGS)/6_0_eco.log)"; exit 1; }
