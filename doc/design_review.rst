@@ -20,8 +20,8 @@ Thirteen fixes can be taken out by a patch in ``tests/faults/``, named in
 the last column. Each patch is a ``[[fault]]`` of ``signoff/laiwu_gemv.toml``
 and must make the testbench fail, and ``signoff run signoff/laiwu_gemv.toml
 --only faults`` passed 13 of 13, also within the whole sign-off run of run
-P4. Routed figures come from that run's sign-off timing (extracted
-parasitics, SS for setup), on the flow's routed database.
+P5. Routed figures come from that run's sign-off timing (extracted
+parasitics, SS for setup), on the ECO's routed database.
 
 .. list-table::
    :header-rows: 1
@@ -106,9 +106,10 @@ parasitics, SS for setup), on the flow's routed database.
        M3.
      - Setup timing of the ``u_xbar`` paths in the run records, at
        placement and after routing
-     - Run and passing. The block's worst setup path after routing is an
-       X2 path, ``u_xbar.r1_valid[2]`` into bank 6's address, at +1.9 ps
-       (run P4); -0.3 ps at placement (run P2).
+     - Run and passing. The crossbar's worst setup path after routing is
+       an X2 path, ``u_xbar.r1_bank[0]`` into bank 2's address, at +3.7 ps
+       (run P5; +1.9 ps in run P4, where it was the block's worst); -0.3 ps
+       at placement (run P2).
    * - DR-7
      - With a read-modify-write for every chunk, job B's sums include job
        A's totals when the two run back to back.
@@ -146,8 +147,8 @@ parasitics, SS for setup), on the flow's routed database.
        tree synthesis, because the insertion delay of the port register
        comes out of the placement figure
      - Run and passing. After routing, the worst output of the block at SS
-       is ``outlier_tready`` at +201.8 ps, so ``act_tready`` has at least
-       that (run P4); +194.5 ps at placement (run P2).
+       is ``outlier_tready`` at +194.8 ps, so ``act_tready`` has at least
+       that (run P5; +201.8 ps in run P4); +194.5 ps at placement (run P2).
    * - DR-11
      - About 3,700 hold buffers on SRAM write-side inputs and 600 clock cells
        were missing from the cell estimate, so 16 lanes would place about
@@ -157,8 +158,10 @@ parasitics, SS for setup), on the flow's routed database.
        final placed count.
      - Cell counts at synthesis and placement in the run records
      - Run. 63,982 cells at synthesis, 68,250 placed instances (run P2) and
-       76,962 standard cells after routing, with 7,980 hold buffers and
-       the clock tree (run P4, taps and fill not counted).
+       73,982 standard cells after routing, with 5,612 hold buffers and
+       the clock tree (run P5, taps and fill not counted; 76,962 with 7,980
+       hold buffers in run P4, before the scan chains were reordered by
+       clock leaf).
    * - R2-1
      - Rows two chunks ahead when R is small. With R = 4 and 16 lanes, lane
        0 finishes its row of chunk c while lane 3 is still looking up. Lane

@@ -5,16 +5,19 @@ laiwu-gemv integration notes
 ``laiwu_gemv`` goes to the top level as one flat hard block, a strip of
 372.06 x 86.40 um that sits between the HBM controller's data path on its
 north edge and the vector normalization unit on its south edge. The chip
-carries 1,024 copies. The block holds ten SRAM macros and, in run P4, 76,962
+carries 1,024 copies. The block holds ten SRAM macros and, in run P5, 73,982
 placed cells, and it runs at 1.2 GHz on ``clk`` with a 200 MHz register port
 on ``reg_clk``. What the ports do is specified in the interface document, and
 the floorplan, clocking and power grid are derived in the specification,
 Floorplan and clocking.
 
-The block is not signed off. Every figure below names the run it comes from,
-which today is run P4 (the run records), the first run that was routed and
-put through the whole sign-off. The figures of the final run replace them
-table by table.
+Run P5 is the hand-off database, and it passed the whole sign-off (SIGNOFF
+PASS). Every figure below names the run it comes from. All but one come
+from P5, and the one check that was not repeated on it is marked as P4's. P5
+was built in one clean checkout over several revisions of the scripts
+(placement at a55dc58, clock tree to route at daa4889, ECO and checks at
+dff9611, scan simulations at 2b0d6a9), not by one uninterrupted
+``make signoff``.
 
 Outline and pins
 ================
@@ -39,10 +42,10 @@ and a pin's position is the centre of its shape. The flow places each field
 at fractions of the core's width or height, measured from its west or south
 edge, and spreads the pins evenly over it on the routing tracks. Every pin
 sits on the die edge, 0.024 um wide and 0.084 um deep on M4 and M5, and
-0.032 um wide and 0.070 um deep on M6 and M7. The spans were read from P4's
-final database with ``scripts/pin_map.tcl``.
+0.032 um wide and 0.070 um deep on M6 and M7. The spans were read from P5's
+final database with ``scripts/pin_map.tcl`` and are the same as in P4.
 
-.. list-table:: Pins by interface (P4)
+.. list-table:: Pins by interface (P5)
    :header-rows: 1
    :widths: 14 8 10 12 26 30
 
@@ -129,7 +132,7 @@ Layers and routing over the block
 The block uses every metal layer, so the top level routes nothing across
 it. Signals that cross the strip must go around it.
 
-.. list-table:: Layer use (P4)
+.. list-table:: Layer use (P5)
    :header-rows: 1
    :widths: 12 64 24
 
@@ -141,27 +144,27 @@ it. Signals that cross the strip must go around it.
      - 0
    * - M2
      - signals, supply rails
-     - 101.1
+     - 104.0
    * - M3
      - signals
-     - 156.2
+     - 154.6
    * - M4
      - signals, west pins, SRAM pins and supply pins
-     - 111.7
+     - 114.0
    * - M5
      - signals, north and south pins, supply stripes over the SRAMs
-     - 28.4
+     - 26.8
    * - M6
      - signals, west pins
-     - 42.1
+     - 41.5
    * - M7
      - signals, north and south pins
-     - 2.9
+     - 3.5
    * - M8
-     - horizontal straps, 0.2 um wide, VDD and VSS alternating every 0.81 um
+     - horizontal straps, 0.3 um wide, VDD and VSS alternating every 0.81 um
      - 0
    * - M9
-     - vertical straps, 0.8 um wide, VDD and VSS alternating every 2.5 um,
+     - vertical straps, 1.4 um wide, VDD and VSS alternating every 2.5 um,
        which are the block's supply pins
      - 0
 
@@ -226,7 +229,7 @@ for. It is taken over all clock pins of the clock, the SRAMs included
 (10,775 on ``clk`` and 137 on ``reg_clk``). The tree is the same in both
 modes, so the figures hold for ``func`` and ``shift`` alike.
 
-.. list-table:: Clock arrival (P4, ps)
+.. list-table:: Clock arrival (P5, ps)
    :header-rows: 1
    :widths: 12 10 20 26 32
 
@@ -237,49 +240,49 @@ modes, so the figures hold for ``func`` and ``shift`` alike.
      - Furthest from the mean (limit)
    * - ``clk``
      - SS
-     - 343.2
-     - 320.6 to 395.8
-     - 52.5 (41.65), fails
+     - 338.5
+     - 316.3 to 365.4
+     - 27.0 (41.65)
    * - ``clk``
      - TT
-     - 252.9
-     - 237.1 to 297.4
-     - 44.6 (41.65), fails
+     - 249.9
+     - 233.1 to 275.7
+     - 25.8 (41.65)
    * - ``clk``
      - FF
-     - 200.9
-     - 188.8 to 241.4
-     - 40.6 (41.65)
+     - 198.8
+     - 185.1 to 224.1
+     - 25.2 (41.65)
    * - ``reg_clk``
      - SS
-     - 131.6
-     - 126.9 to 130.1
-     - 4.8 (250)
+     - 132.3
+     - 127.2 to 130.0
+     - 5.1 (250)
    * - ``reg_clk``
      - TT
-     - 96.3
-     - 92.7 to 95.5
-     - 3.6 (250)
+     - 96.7
+     - 92.9 to 95.6
+     - 3.8 (250)
    * - ``reg_clk``
      - FF
-     - 75.8
-     - 72.9 to 75.4
-     - 3.0 (250)
+     - 76.2
+     - 73.0 to 75.8
+     - 3.2 (250)
 
-There are 678 port registers on ``clk`` and 74 on ``reg_clk``. The mean and
+There are 679 port registers on ``clk`` and 74 on ``reg_clk``. The mean and
 the offset from it are sign-off's (the limit is 5% of the period, and 500 ps
 in ``shift``), and the earliest and latest register come from
-``scripts/clock_report.tcl``. The latest ``clk`` port registers are eleven
-``u_outlier_in`` skid registers on the leaf that also clocks the accumulator
-SRAM.
+``scripts/clock_report.tcl``. At every corner the earliest ``clk`` port
+register is ``u_builder.centroid_q[42]`` and the latest is
+``u_outlier_in.skid_data[29]``.
 
 The top-level tree must reach the block's ``clk`` pin earlier than the
 neighbouring registers by the mean arrival, so that they are clocked in step
 with the block's registers. If the top level counted its delays from the
 ``clk`` pin instead, every output would lose the mean arrival from its
 setup slack and every input the same amount from its hold slack.
-``act_tready``, for example, would be left with about 225.8 - 343.2 =
--117 ps at SS. The Liberty models carry the insertion delay in their arcs, so
+``act_tready``, for example, would be left with about 217.4 - 338.5 =
+-121 ps at SS. The Liberty models carry the insertion delay in their arcs, so
 a top level timed with them sees this directly.
 
 Port timing
@@ -293,7 +296,7 @@ block meets hold with it. Inputs are timed with a BUFx2_ASAP7_75t_L driver
 and outputs with a 5 fF load. Uncertainty is 25 ps for setup and 8 ps for
 hold.
 
-.. list-table:: Port slack in ``func`` mode (P4, sign-off, ps)
+.. list-table:: Port slack in ``func`` mode (P5, sign-off, ps)
    :header-rows: 1
    :widths: 22 8 10 12 12 36
 
@@ -306,88 +309,90 @@ hold.
    * - ``index_``
      - in
      - 330
-     - 37.5
-     - 2.4
-     - ``index_tvalid`` to ``u_index_in.m_data[112]``
+     - 29.1
+     - 7.1
+     - ``index_tvalid`` to ``u_index_in.m_data[2]``
    * - ``index_tready``
      - out
      - 330
-     - 297.0
-     - 73.4
+     - 284.6
+     - 76.9
      - from ``u_index_in.s_ready``
    * - ``act_``
      - in
      - 415
-     - 27.6
-     - 15.7
-     - ``act_tvalid`` to ``u_act_in.m_data[21]``
+     - 29.6
+     - 13.9
+     - ``act_tvalid`` to ``u_act_in.m_data[2]``
    * - ``act_tready``
      - out
      - 415
-     - 225.8
-     - 62.9
+     - 217.4
+     - 66.2
      - from ``u_act_in.s_ready``
    * - ``outlier_``
      - in
      - 415
-     - 47.7
-     - 3.5
-     - ``outlier_tvalid`` to ``u_outlier_in.m_data[44]``
+     - 19.2
+     - 8.3
+     - ``outlier_tvalid`` to ``u_outlier_in.m_data[45]``
    * - ``outlier_tready``
      - out
      - 415
-     - 201.8
-     - 85.1
+     - 194.8
+     - 84.6
      - from ``u_outlier_in.s_ready``
    * - ``result_tready``
      - in
      - 375
-     - 12.0
-     - 4.7
-     - to the enable of the clock gate ``u_accum.u_entry1_gate``
+     - 18.5
+     - 16.6
+     - to the enable of the clock gate ``u_accum.u_entry0_gate``
    * - ``result_``
      - out
      - 375
-     - 252.2
-     - 38.8
+     - 232.5
+     - 41.2
      - ``result_tvalid`` from ``u_accum``
    * - ``reg_``
      - in
      - 2,750
-     - 1,707.8
-     - 11.6
-     - ``reg_addr[13]`` to ``u_regs.chunks[1]``
+     - 1,706.9
+     - 12.8
+     - ``reg_addr[13]`` to ``u_regs.chunks[7]``
    * - ``reg_``
      - out
      - 2,750
-     - 2,069.1
-     - 43.6
-     - ``reg_rdata[25]``
+     - 2,084.6
+     - 43.4
+     - ``reg_rdata[26]``
    * - ``scan_``
      - in
      - 333.2
-     - 258.1
-     - 6.1
-     - ``scan_in[2]`` to the scan input of ``u_regs.message[36]``
+     - 269.9
+     - 1.1
+     - ``scan_in[2]`` to the scan input of ``u_seq.chunk_timer[21]``
    * - ``scan_out``
      - out
      - 333.2
-     - 287.1
-     - 56.2
-     - ``scan_out[5]``
+     - 288.9
+     - 49.4
+     - ``scan_out[0]``
 
 Setup is tightest at SS and hold at FF for every interface. The figures are
-sign-off's, which lists the worst path at each endpoint. We also asked for the
-worst path from or to the ports of each interface alone, on the same database,
-parasitics and SDC, and got the same paths and slacks. The ``scan_in[7]`` and
+the worst of sign-off's paths that start or end at the ports of each
+interface, and sign-off lists the worst path at each endpoint only. On P4 we
+also timed the ports of each interface alone and got the same paths and
+slacks, but that was not repeated on P5. The ``scan_in[7]`` and
 ``scan_out[7]`` budget is 2 ns on ``reg_clk``. In ``shift`` mode every port
 has a budget of 4 ns against the 10 ns clocks, and the least setup slack at a
 port is 5.46 ns at SS (``reg_addr[13]``, which is also the worst setup path of
-that mode). The port hold slacks in ``shift`` are those of ``func``.
+that mode). The port hold slacks in ``shift`` are those of ``func``, and
+the worst of them is the 1.1 ps of ``scan_in[5]`` at FF.
 
 The tightest input is ``result_tready``, which drives the enables of the clock
-gates of the accumulator's result queue. Its 12.0 ps means the top level must
-keep to the 375 ps budget exactly.
+gates of the accumulator's result queue. Its 18.5 ps, and the 19.2 ps of
+``outlier_tvalid``, mean the top level must keep to these budgets exactly.
 
 Resets
 ======
@@ -437,7 +442,7 @@ A tester changes ``scan_en`` only while both clocks are stopped, at least
 ``reg_clk`` and at least 833 ps after the last. The flow times ``scan_en``
 on that assumption, and the scan shift simulation asserts it.
 
-.. list-table:: Scan chains (P4)
+.. list-table:: Scan chains (P5)
    :header-rows: 1
    :widths: 12 30 14 16 28
 
@@ -467,17 +472,18 @@ flop, and a chain with an odd number of flops delivers its data inverted. No
 chain ends on a synchronizer's first stage. The lengths change with every
 placement, so a tester program must take them from the final netlist.
 ``scripts/scan_shift.sh`` shifted a flush and a random pattern through all
-eight chains of P4's routed netlist without an error.
+eight chains of P5's routed netlist without an error.
 
 Power
 =====
 
-The supply pins ``VDD`` and ``VSS`` are the block's vertical M9 straps, 0.8 um
-wide, one of each rail every 5 um and running the height of the core. In P4
-the 71 ``VDD`` straps run from x = 2.08 to 352.08 and the 70 ``VSS`` straps
-from x = 4.58 to 349.58, so the accumulator at the east end has no M9 above
-it. Below M9 the grid has horizontal M8 straps, rails on M1 and M2, and M5
-stripes over each SRAM down to its M4 supply pins.
+The supply pins ``VDD`` and ``VSS`` are the block's vertical M9 straps, 1.4 um
+wide, one of each rail every 5 um and running the height of the core. In P5
+the 74 ``VDD`` straps run from x = 2.08 to 367.08 and the 73 ``VSS`` straps
+from x = 4.58 to 369.58, so the straps cover the whole core, the accumulator
+at the east end included. Below M9 the grid has horizontal M8 straps,
+rails on M1 and M2, and M5 stripes over each SRAM down to its M4 supply
+pins.
 
 The top level feeds the block from the chip's bumps. Our IR analysis takes a
 bump grid of 50 um for each rail, with the ``VSS`` grid offset by 27.5 um in x
@@ -494,11 +500,11 @@ sign-off configuration.
    * - Rail
      - Bump centres (um)
      - Bumps
-     - On a strap (P4)
+     - On a strap (P5)
    * - ``VDD``
      - x = 12.08 + 50 n, y = 5.70 and 55.70
      - 16
-     - 14, none over the accumulator
+     - 16, two of them over the accumulator
    * - ``VSS``
      - x = 39.58 + 50 n, y = 30.70 and 80.70
      - 14
@@ -508,7 +514,7 @@ The static IR drop inside the block must stay within 3% per rail. That is the
 block's own share, and the drop in the top-level grid and the package adds to
 it.
 
-.. list-table:: Static IR drop (P4, sign-off, TT, 0.7 V)
+.. list-table:: Static IR drop (P5, sign-off, TT, 0.7 V)
    :header-rows: 1
    :widths: 14 20 16 50
 
@@ -517,21 +523,22 @@ it.
      - Limit
      - Where
    * - ``VDD``
-     - 4.34% (30.4 mV)
+     - 1.87% (13.1 mV)
      - 3%
-     - accumulator SRAM, (362.6, 43.0), no M9 above it
+     - table bank 1 SRAM, (191.1, 22.3)
    * - ``VSS``
-     - 3.25% (22.7 mV)
+     - 2.06% (14.4 mV)
      - 3%
-     - table bank 3, (217.8, 21.9)
+     - clock buffer ``clkbuf_5_17_0_clk_regs``, (211.8, 35.6)
 
-Both rails miss, and the grid is being redesigned for the next run.
+Sign-off fed ``VDD`` at 48 points (the 16 bumps on three straps each) and
+``VSS`` at 42.
 
 The activity comes from the testbench's sustained workload
 (``+test=workload``, 11.94 us). Sign-off analysed the typical corner only, so
 there is no figure for SS or FF.
 
-.. list-table:: Power in ``func`` mode (P4, sign-off, mW)
+.. list-table:: Power in ``func`` mode (P5, sign-off, mW)
    :header-rows: 1
    :widths: 40 20 40
 
@@ -542,30 +549,29 @@ there is no figure for SS or FF.
      - 72.7
      - estimate, typical-only macro views
    * - clock network
-     - 9.2
+     - 9.4
      -
    * - registers
      - 8.1
      -
    * - logic
-     - 7.9
+     - 7.7
      -
    * - total
-     - 97.9
+     - 98.0
      - of which 1.46 mW leakage
 
-At TT the block draws about 140 mA on each rail, which is 10 mA for each of
-the 14 bumps of a rail that land on a strap.
+At TT the block draws about 140 mA on each rail, which is about 8.8 mA for
+each of the 16 ``VDD`` bumps and 10 mA for each of the 14 ``VSS`` bumps.
 
 SRAM models
 ===========
 
 The ten SRAMs are the kit's fakeram macros. They have a typical Liberty view
 only and no layout. Timing carries a 10% derate on their arcs, so every figure
-that involves them is an estimate. That covers the block's worst setup path (a
-crossbar request into a bank address), the hold misses on the bank write data,
-the clock arrival of registers that share a leaf with an SRAM clock pin, the
-macro power and the IR drop, and the Liberty models where their arcs depend on
+that involves them is an estimate. That covers every path into or out of an
+SRAM, the clock arrival of registers that share a leaf with an SRAM clock
+pin, the macro power and the IR drop, and the Liberty models where their arcs depend on
 these. In the GDS the SRAMs are empty cells, and DRC and LVS took them as
 their LEF pins. The real macros merged at the chip level must have the same
 outline and pins and leave M5 and above free, as the fakeram LEF does, because
@@ -621,9 +627,9 @@ Timing models
 The Liberty models (``laiwu_gemv_SS.lib``, ``_TT.lib`` and ``_FF.lib``)
 cover the ``func`` mode. Setup and hold of every input include the block's
 5% OCV. Clock to output is the latest value at SS and TT and the earliest at
-FF, at the specification's 5 fF. On the other edge it is up to 71 ps off,
-and at 20 fF up to 5.6 ps optimistic (``build/handoff/port_timing.txt``, on
-run P4's database). Because the arcs already carry the block's OCV, the top
+FF, at the specification's 5 fF. On the other edge it is up to 70 ps off,
+and at 20 fF up to 5.7 ps optimistic (``build/handoff/port_timing.txt``, on
+run P5's database). Because the arcs already carry the block's OCV, the top
 level should not derate the block's instances again. ``rst_n`` and
 ``reg_rst_n`` have no arc, nor have ``scan_en`` and ``scan_mode`` (constant
 in ``func``) or the unread inputs. The models are estimates, since the SRAMs
@@ -638,33 +644,24 @@ same corner and fails beyond 1 ps.
 Open items
 ==========
 
-These misses of run P4 are still open.
+Every sign-off item passes on run P5. Two aims of our own for the clock tree
+are still missed. The first is the only entry left in ``signoff/pending``,
+and the second is noted here only.
 
 .. list-table::
    :header-rows: 1
-   :widths: 34 22 44
+   :widths: 40 36 24
 
    * - Item
-     - P4
-     - Limit or aim
-   * - hold at FF, 55 bank write-data pins into the SRAMs
-     - -8.3 ps
-     - 0 ps
-   * - port registers on ``clk`` off the mean, SS and TT
-     - 52.5 and 44.6 ps
-     - 41.65 ps
-   * - clock-pin slew at TT
-     - 77.8 ps
-     - 60 ps
-   * - data slew, ``u_complete.row_last_chunk``
-     - 348 ps
-     - 320 ps
-   * - static IR drop, ``VDD`` and ``VSS``
-     - 4.34% and 3.25%
-     - 3%
-   * - insertion delay at the ``clk`` port registers, TT
-     - 253 ps (mean)
-     - about 200 ps
-   * - spread of the ``clk`` port registers, TT
-     - 60.3 ps
+     - P5
+     - Aim
+   * - spread of the ``clk`` port registers, earliest to latest
+     - 49.2 ps at SS, 42.7 ps at TT, 39.0 ps at FF
      - 30 ps
+   * - insertion delay at the ``clk`` registers, TT
+     - 249.9 ps (mean)
+     - about 200 ps
+
+Neither is a sign-off limit. The spread is set by the tree builder's own
+clustering, and sign-off's own port check (furthest from the mean) passes
+at every corner, as the clock arrival table shows.

@@ -895,13 +895,27 @@ nearly the same depth. Left to itself, the builder puts the gates on a
 branch of their own and pads the free registers to match, which is what gave
 the wide spread of the first clock tree (run P3 in the run records).
 
-After the tree is built (``flow/post_cts.tcl``), each SRAM clock pin joins
-the leaf net of the nearest ungated register that shares a net with the SRAM.
-No useful skew is given to the banks so far. The functional SDC is then read
-again, so that the port budgets count from the mean clock arrival of the
-built tree, and repair runs. Slew and fanout repair comes first, because the
-enable nets of the clones reach this stage unbuffered. Setup and hold repair
-follow at both corners, with a hold margin of 10 ps.
+After the tree is built (``flow/post_cts.tcl``), each SRAM gets a clock
+buffer of its own (BUFx16f). We find the nearest ungated register that shares
+a net with the SRAM, place the buffer beside that register's leaf buffer and
+feed it from the net above that leaf, so that the SRAM is clocked with the
+leaf and no register shares a net with the SRAM's 25 fF clock pin and the
+long wire to it. In run P4 the SRAMs hung on register leaves, and the
+accumulator's leaf, which also clocked eleven ``u_outlier_in`` port
+registers, made the port-register skew and the clock slew miss. No useful
+skew is given to the banks.
+
+The functional SDC is then read again, so that the port budgets count from
+the mean clock arrival of the built tree. Every clock driver whose load pins
+read over 55 ps of slew at SS on placement parasitics goes up one size, for
+at most four rounds, which leaves room under the 60 ps limit at TT once
+routed. The SRAM inputs get 28 ps of hold uncertainty in the flow alone (the
+specification's 8 ps plus 20), because extraction read their hold up to
+18 ps worse than global route did in run P4. The scan chains are reordered
+by clock leaf (Scan chains). Repair then runs: slew and fanout first,
+because the enable nets of the clones reach this stage unbuffered, with 20%
+of slew and 10% of capacitance in hand, then setup and hold at both corners
+with a hold margin of 10 ps.
 
 We measured the effect of the split on the trial placement that run P3 took
 through the clock tree, with the same clock scripts run outside the flow, at
@@ -929,8 +943,9 @@ both cases.
 We aim at about 200 ps of insertion delay at the port registers, 30 ps of
 skew among them and 60 ps of clock slew at the typical corner.
 ``scripts/clock_report.tcl`` measures these on the routed block. The
-insertion aim is not met by this structure, which puts about 400 ps into
-the registers. The stricter count of Port budgets, from the ``clk`` pin,
+insertion aim is not met by this structure, which puts 338 ps into the
+registers at SS and 250 ps at TT (run P5), with a spread of 49 ps at SS
+among the port registers. The stricter count of Port budgets, from the ``clk`` pin,
 therefore does not hold, and the port budgets are met only against the mean
 clock arrival, as sign-off counts them. A clock spine of our own along the
 strip, with a local tree for each region, is the next step.
@@ -990,6 +1005,15 @@ Cell flavours
 
 LVT is the base flavour for flops and clock buffers. SLVT is added only by
 repair, to at most 28% of cells.
+
+The ECO stage (``flow/eco_vt.tcl``) mends what is left on the routed database
+by flavour swaps alone. The L, R and SL flavours of a cell share footprint and
+pins, so a swap moves no wire. Cells on setup paths under 2 ps at SS go one
+flavour faster, and cells on hold paths under 2 ps at FF one flavour slower
+where setup keeps 20 ps (8 ps in a second pass that may also take the launch
+flop). Drivers of slew misses go to SL. Clock-tree cells and clock gates keep
+their flavour. It reads the flow's SPEF for both corners and the committed SDC
+with ``scan_en`` held, as sign-off does.
 
 Sizes and margins
 =================

@@ -72,3 +72,15 @@ own file.
      - 10,844
      - +1.9 (X2 into bank 6)
      - peak 80.5% on M4 above banks 3 and 4
+   * - `P5 <P5_full.rst>`_
+     - a55dc58 (placement), daa4889 (tree to route), dff9611 (ECO, checks)
+     - routed, ECO, GDS, whole sign-off run: SIGNOFF PASS
+     - +2.8 (after the ECO; -33.1 before it)
+     - 0
+     - +1.1
+     - 0
+     - 0 router violations; sign-off DRC and LVS pass
+     - 73,982 standard cells
+     - 10,638.6
+     - +3.7 (X2 into bank 2)
+     - peak 79.2% on M4 above banks 3 and 4

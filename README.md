@@ -2,48 +2,50 @@
 
 laiwu-gemv is a codebook-lookup GEMV engine with sparse outlier correction for an LLM decode accelerator. Weights arrive as 8-bit indices into a 256-entry codebook of four-element INT8 centroids. For every 64-column chunk the engine builds a table of all 4,096 subvector-centroid dot products (INT16, saturated), and twelve lookup lanes then fetch each row's 16 entries from eight table banks through an allocator and crossbar, merging requests for the same word. An outlier unit adds INT16 residual times activation for sparse triples, and row sums accumulate across chunks in saturating INT32. The block is hardened flat in ASAP7 at 1.2 GHz (833 ps) with ten SRAM macros.
 
-![Routed layout of run P4, M2 to M7](doc/figures/layout.png)
+![Routed layout of run P5, M2 to M7](doc/figures/layout.png)
 
-The routed block of run P4 (372.06 x 86.40 um), signal layers only: M2 blue, M3 red, M4 green, M5 yellow, M6 violet, M7 cyan. The SRAM macros are the dark blocks, crossed only by wires that pass over them: the codebook store in the west, the eight table banks in a row in the middle with the crossbar's wiring above them, and the accumulator at the east end. Drawn from the GDS by `scripts/gds_picture.py`.
+The routed block of run P5 (372.06 x 86.40 um), signal layers only: M2 blue, M3 red, M4 green, M5 yellow, M6 violet, M7 cyan. The SRAM macros are the dark blocks, crossed by the M5 supply stripes of their grids and by wires that pass over them: the codebook store in the west, the eight table banks in a row in the middle with the crossbar's wiring above them, and the accumulator at the east end. Drawn from the ECO's GDS by `scripts/gds_picture.py`.
 
-**Status: not signed off.** RTL freeze is declared: the frozen RTL is rtl/ as of commit 05f17ef, and the outline was set from it at the starting utilization of 46% (core 369.900 x 84.240 um, die 372.060 x 86.400 um, 32,146.0 um2). `make signoff` has run once from a clean checkout to a routed GDS with no router violations, and a whole `signoff run` in both modes gave `SIGNOFF FAIL`: 24 checks passed, and ir, slack (hold), clocks and electrical failed. Each miss is listed in signoff/pending with its figure, and a second whole run with that list (commit 9e53d19) ended `SIGNOFF OPEN`. Setup passes at every corner in both modes.
+**Status: sign-off passes on run P5; not yet from one uninterrupted `make signoff`.** The RTL is frozen at commit 05f17ef, and the outline was set from it at the starting utilization of 46% (core 369.900 x 84.240 um, die 372.060 x 86.400 um, 32,146.0 um2). Run P5 built the block in one clean clone: placement at commit a55dc58, the clock tree to the routed database at daa4889 (a fix of the scan reorder, an input of the clock-tree stage only), and the ECO, `signoff run` and the project's checks at dff9611 and 2b0d6a9. `signoff run` on its database gave `SIGNOFF PASS laiwu_gemv: 29 passed` with no pending sign-off item. The project's own checks pass except the clock aims of a port-register spread of 30 ps and an insertion of about 200 ps at TT, which stand in signoff/pending. One `make signoff` from a clean checkout of a single commit, with `make handoff` inside it, has not been run yet; release 1.0 waits for it.
 
 ## Targets and measured results
 
-Measured figures come from run P4 ([runs/P4_full.rst](runs/P4_full.rst)): `make signoff` in a clean clone of commit b42997f, with the sign-off configuration and the project's checks of the later commits up to cc40eee, on the flow's routed database. Timing is sign-off's own (extracted parasitics, 5% OCV, both modes, SS, TT and FF). Figures that involve the SRAMs rest on their typical-only Liberty with a 10% derate, so they are estimates.
+Measured figures come from run P5 ([runs/P5_full.rst](runs/P5_full.rst)), on the ECO's database. Timing is sign-off's own (extracted parasitics, 5% OCV, both modes, SS, TT and FF). Figures that involve the SRAMs rest on their typical-only Liberty with a 10% derate, so they are estimates.
 
-| target (specification) | limit | measured (P4) | state |
+| target (specification) | limit | measured (P5) | state |
 |---|---|---|---|
 | Function, bit-exact against the model | testbench passes | 12 of 12 runs on RTL; all 12 on the synthesized and the routed netlist from four starts each (`gatesim`) | met |
-| Mutants | 26 of 30, 14 of 20 in control | passed (3 survivors noted) | met |
+| Mutants | 26 of 30, 14 of 20 in control | 28 of 30, 19 of 20; the 3 survivors are proved unobservable outside their units (`make mutant-proofs`) | met |
 | Coverage | 90% lines and branches | 100% of lines and branches | met |
 | Review fixes each caught by the bench | every patch in tests/faults/ | 13 of 13 | met |
 | Chunk cycles, 1,024 x 64, random indices, 1% outliers | 600 + 44,800/12 = 4,333 | 3,312 on RTL and on the routed netlist (`scripts/routed_run.sh`) | met |
+| Lookup latency, first-time grants | 5 cycles | 4 cycles at worst over the 12 bench runs (`make latency`) | met |
 | Lanes | 12 to 18 | 12 | met |
-| Setup at SS, 0.63 V, 100 C, 5% OCV, 25 ps uncertainty | 0 ps | +1.9 ps (crossbar request into a bank address) | met |
-| Hold at SS, TT and FF, 8 ps uncertainty | 0 ps | -8.3 ps at FF on 55 bank write-data pins into the SRAMs | open |
-| Port budgets (index 330, act and outlier 415, result 375, register 2,750 ps) | met | all met; outlier_tready +201.8 ps at SS | met |
-| Port-register skew (sign-off) | within 41.65 ps of the mean | 52.5 ps at SS, 44.6 ps at TT (accumulator clock pin on a port leaf) | open |
-| Clock-pin slew at TT | 60 ps | 77.8 ps on seven register clock pins | open |
-| Data slew | 320 ps (Liberty) | 348 ps at one pin | open |
-| Clock aims: insertion at port registers, spread, slew | about 200 ps, 30 ps, 60 ps at TT | mean 253 ps at TT (343 at SS), spread 60 ps at TT, 77.8 ps | open |
-| SLVT share | at most 28% of cells | 13.3% (10,206 of 76,962) | met |
+| Setup at SS, 0.63 V, 100 C, 5% OCV, 25 ps uncertainty | 0 ps | +2.8 ps (lane 10's role into its work register), after the ECO's threshold swaps | met |
+| Hold at SS, TT and FF, 8 ps uncertainty | 0 ps | +1.1 ps at FF (`scan_in[5]` into a scan input) | met |
+| Port budgets (index 330, act and outlier 415, result 375, register 2,750 ps) | met | all met; outlier_tready +194.8 ps at SS | met |
+| Port-register offset from the mean (sign-off) | 41.65 ps | 27.0 ps at SS, 25.8 at TT, 25.2 at FF | met |
+| Clock-pin slew at TT | 60 ps | 35.6 ps | met |
+| Data slew and capacitance | Liberty limits | worst 307.6 ps against 320 ps at SS | met |
+| Clock aims: insertion at the registers, port-register spread, slew at every tree pin | about 200 ps at TT, 30 ps, 60 ps at TT | 249.9 ps mean at TT (338.5 at SS), spread 42.7 ps at TT (49.2 at SS), 55.8 ps | insertion and spread open |
+| SLVT share | at most 28% of cells | 13.9% (10,291 of 73,982) | met |
 | Starting utilization | 46% | 45.99% | met |
-| Static IR drop per rail | at most 3% | VDD 4.34% (accumulator), VSS 3.25% (bank 3), bumps every 50 um with 16 um pads | open (grid) |
+| Static IR drop per rail | at most 3% | VDD 1.87% (bank 1), VSS 2.06%, bumps every 50 um with 16 um pads | met |
 | DRC, LVS, antenna | clean | router 0 violations; sign-off DRC and LVS pass; ASAP7 has no antenna rules | met |
-| Scan shift through every chain | all chains | 8 of 8 chains pass on the routed netlist (`scripts/scan_shift.sh`) | met |
-| Crossbar worst setup slack and congestion in its region | recorded per run | +1.9 ps; peak routing use 80.5% on M4, above banks 3 and 4 | recorded |
+| Scan shift through every chain | all chains | 8 of 8 chains shift a flush and a random pattern with a capture between, on the routed netlist, and the scan_en protocol holds (`scripts/scan_shift.sh`) | met |
+| Hand-off views | built and read back | GDS, LEF, Liberty SS/TT/FF, netlists, SPEF, SDC; Liberty within 1 ps of the block's port timing | met |
+| Crossbar worst setup slack and congestion in its region | recorded per run | +3.7 ps; peak routing use 79.2% on M4, above banks 3 and 4 | recorded |
 
 ## Layout of the repository
 
 | folder | contents |
 |---|---|
 | rtl/ | Verilog, one module per file; rtl/models/ holds the SRAM simulation models |
-| tb/ | the self-checking top-level testbench and a four-state reset bench |
+| tb/ | the self-checking top-level testbench, the lookup latency monitor, the scan shift and four-state reset benches, and models of the clock gate and R-flavour scan flops |
 | model/ | the bit-exact reference model (Python) and the Murphi models of the lookup protocol |
 | constraints/ | one SDC per mode, `func` and `shift` |
 | flow/ | ORFS configuration and the floorplan, pin, macro, power-grid, clock-tree and ECO hooks |
-| scripts/ | scan swap and stitch, the flow gate, the floorplan check, the project's own sign-off scripts (scan shift, routed workload, clock, Vt and utilization, crossbar figures, four-state), the IR feed points and the layout pictures |
+| scripts/ | scan swap, stitch and reorder by clock leaf, the flow gate, the floorplan check, the project's own sign-off scripts (scan shift, routed workload, lookup latency, clock, Vt and utilization, crossbar figures, four-state), the hand-off views and their read-back, the mutant proofs, the area by unit, the IR feed points and the layout pictures |
 | signoff/ | sign-off configuration (`laiwu_gemv.toml`) and the locked limits |
 | doc/ | specification, interface, design review table, integration notes |
 | runs/ | the runs table and a record of each run that decided something |
