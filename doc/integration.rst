@@ -5,19 +5,20 @@ laiwu-gemv integration notes
 ``laiwu_gemv`` goes to the top level as one flat hard block, a strip of
 372.06 x 86.40 um that sits between the HBM controller's data path on its
 north edge and the vector normalization unit on its south edge. The chip
-carries 1,024 copies. The block holds ten SRAM macros and, in run P5, 73,982
+carries 1,024 copies. The block holds ten SRAM macros and, in run P6, 73,982
 placed cells, and it runs at 1.2 GHz on ``clk`` with a 200 MHz register port
 on ``reg_clk``. What the ports do is specified in the interface document, and
 the floorplan, clocking and power grid are derived in the specification,
 Floorplan and clocking.
 
-Run P5 is the hand-off database, and it passed the whole sign-off (SIGNOFF
-PASS). Every figure below names the run it comes from. All but one come
-from P5, and the one check that was not repeated on it is marked as P4's. P5
-was built in one clean checkout over several revisions of the scripts
-(placement at a55dc58, clock tree to route at daa4889, ECO and checks at
-dff9611, scan simulations at 2b0d6a9), not by one uninterrupted
-``make signoff``.
+Run P6 is the hand-off database of release 1.0: one uninterrupted
+``make signoff`` in a clean clone of commit cc35c69, which passed the whole
+sign-off (SIGNOFF PASS) and built and checked every view. Every figure below
+names the run it comes from. Most were first read on run P5, which was
+built from the same flow over several commits. P6 rebuilt the same
+database, and its sign-off report, timing tables, hand-off models, port
+timing and pin map equal P5's, so those figures are P6's. The one check
+that was not repeated on either is marked as P4's.
 
 Outline and pins
 ================
@@ -42,10 +43,10 @@ and a pin's position is the centre of its shape. The flow places each field
 at fractions of the core's width or height, measured from its west or south
 edge, and spreads the pins evenly over it on the routing tracks. Every pin
 sits on the die edge, 0.024 um wide and 0.084 um deep on M4 and M5, and
-0.032 um wide and 0.070 um deep on M6 and M7. The spans were read from P5's
-final database with ``scripts/pin_map.tcl`` and are the same as in P4.
+0.032 um wide and 0.070 um deep on M6 and M7. The spans were read from P6's
+final database with ``scripts/pin_map.tcl`` and are the same as in P4 and P5.
 
-.. list-table:: Pins by interface (P5)
+.. list-table:: Pins by interface (P6)
    :header-rows: 1
    :widths: 14 8 10 12 26 30
 
@@ -132,7 +133,7 @@ Layers and routing over the block
 The block uses every metal layer, so the top level routes nothing across
 it. Signals that cross the strip must go around it.
 
-.. list-table:: Layer use (P5)
+.. list-table:: Layer use (P6)
    :header-rows: 1
    :widths: 12 64 24
 
@@ -229,7 +230,7 @@ for. It is taken over all clock pins of the clock, the SRAMs included
 (10,775 on ``clk`` and 137 on ``reg_clk``). The tree is the same in both
 modes, so the figures hold for ``func`` and ``shift`` alike.
 
-.. list-table:: Clock arrival (P5, ps)
+.. list-table:: Clock arrival (P6, ps)
    :header-rows: 1
    :widths: 12 10 20 26 32
 
@@ -296,7 +297,7 @@ block meets hold with it. Inputs are timed with a BUFx2_ASAP7_75t_L driver
 and outputs with a 5 fF load. Uncertainty is 25 ps for setup and 8 ps for
 hold.
 
-.. list-table:: Port slack in ``func`` mode (P5, sign-off, ps)
+.. list-table:: Port slack in ``func`` mode (P6, sign-off, ps)
    :header-rows: 1
    :widths: 22 8 10 12 12 36
 
@@ -383,7 +384,7 @@ Setup is tightest at SS and hold at FF for every interface. The figures are
 the worst of sign-off's paths that start or end at the ports of each
 interface, and sign-off lists the worst path at each endpoint only. On P4 we
 also timed the ports of each interface alone and got the same paths and
-slacks, but that was not repeated on P5. The ``scan_in[7]`` and
+slacks, but that was not repeated on P5 or P6. The ``scan_in[7]`` and
 ``scan_out[7]`` budget is 2 ns on ``reg_clk``. In ``shift`` mode every port
 has a budget of 4 ns against the 10 ns clocks, and the least setup slack at a
 port is 5.46 ns at SS (``reg_addr[13]``, which is also the worst setup path of
@@ -442,7 +443,7 @@ A tester changes ``scan_en`` only while both clocks are stopped, at least
 ``reg_clk`` and at least 833 ps after the last. The flow times ``scan_en``
 on that assumption, and the scan shift simulation asserts it.
 
-.. list-table:: Scan chains (P5)
+.. list-table:: Scan chains (P6)
    :header-rows: 1
    :widths: 12 30 14 16 28
 
@@ -472,13 +473,13 @@ flop, and a chain with an odd number of flops delivers its data inverted. No
 chain ends on a synchronizer's first stage. The lengths change with every
 placement, so a tester program must take them from the final netlist.
 ``scripts/scan_shift.sh`` shifted a flush and a random pattern through all
-eight chains of P5's routed netlist without an error.
+eight chains of P6's routed netlist without an error.
 
 Power
 =====
 
 The supply pins ``VDD`` and ``VSS`` are the block's vertical M9 straps, 1.4 um
-wide, one of each rail every 5 um and running the height of the core. In P5
+wide, one of each rail every 5 um and running the height of the core. In P6
 the 74 ``VDD`` straps run from x = 2.08 to 367.08 and the 73 ``VSS`` straps
 from x = 4.58 to 369.58, so the straps cover the whole core, the accumulator
 at the east end included. Below M9 the grid has horizontal M8 straps,
@@ -500,7 +501,7 @@ sign-off configuration.
    * - Rail
      - Bump centres (um)
      - Bumps
-     - On a strap (P5)
+     - On a strap (P6)
    * - ``VDD``
      - x = 12.08 + 50 n, y = 5.70 and 55.70
      - 16
@@ -514,7 +515,7 @@ The static IR drop inside the block must stay within 3% per rail. That is the
 block's own share, and the drop in the top-level grid and the package adds to
 it.
 
-.. list-table:: Static IR drop (P5, sign-off, TT, 0.7 V)
+.. list-table:: Static IR drop (P6, sign-off, TT, 0.7 V)
    :header-rows: 1
    :widths: 14 20 16 50
 
@@ -538,7 +539,7 @@ The activity comes from the testbench's sustained workload
 (``+test=workload``, 11.94 us). Sign-off analysed the typical corner only, so
 there is no figure for SS or FF.
 
-.. list-table:: Power in ``func`` mode (P5, sign-off, mW)
+.. list-table:: Power in ``func`` mode (P6, sign-off, mW)
    :header-rows: 1
    :widths: 40 20 40
 
@@ -629,7 +630,7 @@ cover the ``func`` mode. Setup and hold of every input include the block's
 5% OCV. Clock to output is the latest value at SS and TT and the earliest at
 FF, at the specification's 5 fF. On the other edge it is up to 70 ps off,
 and at 20 fF up to 5.7 ps optimistic (``build/handoff/port_timing.txt``, on
-run P5's database). Because the arcs already carry the block's OCV, the top
+run P6's database). Because the arcs already carry the block's OCV, the top
 level should not derate the block's instances again. ``rst_n`` and
 ``reg_rst_n`` have no arc, nor have ``scan_en`` and ``scan_mode`` (constant
 in ``func``) or the unread inputs. The models are estimates, since the SRAMs
@@ -644,7 +645,7 @@ same corner and fails beyond 1 ps.
 Open items
 ==========
 
-Every sign-off item passes on run P5. Two aims of our own for the clock tree
+Every sign-off item passes on run P6. Two aims of our own for the clock tree
 are still missed. The first is the only entry left in ``signoff/pending``,
 and the second is noted here only.
 
@@ -653,7 +654,7 @@ and the second is noted here only.
    :widths: 40 36 24
 
    * - Item
-     - P5
+     - P6
      - Aim
    * - spread of the ``clk`` port registers, earliest to latest
      - 49.2 ps at SS, 42.7 ps at TT, 39.0 ps at FF

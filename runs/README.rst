@@ -84,3 +84,15 @@ own file.
      - 10,638.6
      - +3.7 (X2 into bank 2)
      - peak 79.2% on M4 above banks 3 and 4
+   * - `P6 <P6_release.rst>`_
+     - cc35c69, one ``make signoff`` from a clean clone (release 1.0)
+     - routed, ECO, GDS, whole sign-off run and hand-off views: SIGNOFF PASS
+     - +2.8 (after the ECO; the same database as P5)
+     - 0
+     - +1.1
+     - 0
+     - 0 router violations; sign-off DRC and LVS pass
+     - 73,982 standard cells
+     - 10,638.6
+     - +3.7 (X2 into bank 2)
+     - peak 79.2% on M4 above banks 3 and 4

@@ -2,17 +2,17 @@
 
 laiwu-gemv is a codebook-lookup GEMV engine with sparse outlier correction for an LLM decode accelerator. Weights arrive as 8-bit indices into a 256-entry codebook of four-element INT8 centroids. For every 64-column chunk the engine builds a table of all 4,096 subvector-centroid dot products (INT16, saturated), and twelve lookup lanes then fetch each row's 16 entries from eight table banks through an allocator and crossbar, merging requests for the same word. An outlier unit adds INT16 residual times activation for sparse triples, and row sums accumulate across chunks in saturating INT32. The block is hardened flat in ASAP7 at 1.2 GHz (833 ps) with ten SRAM macros.
 
-![Routed layout of run P5, M2 to M7](doc/figures/layout.png)
+![Routed layout of run P6, M2 to M7](doc/figures/layout.png)
 
-The routed block of run P5 (372.06 x 86.40 um), signal layers only: M2 blue, M3 red, M4 green, M5 yellow, M6 violet, M7 cyan. The SRAM macros are the dark blocks, crossed by the M5 supply stripes of their grids and by wires that pass over them: the codebook store in the west, the eight table banks in a row in the middle with the crossbar's wiring above them, and the accumulator at the east end. Drawn from the ECO's GDS by `scripts/gds_picture.py`.
+The routed block of run P6 (372.06 x 86.40 um), signal layers only: M2 blue, M3 red, M4 green, M5 yellow, M6 violet, M7 cyan. The SRAM macros are the dark blocks, crossed by the M5 supply stripes of their grids and by wires that pass over them: the codebook store in the west, the eight table banks in a row in the middle with the crossbar's wiring above them, and the accumulator at the east end. Drawn from the ECO's GDS by `scripts/gds_picture.py`.
 
-**Status: sign-off passes on run P5; not yet from one uninterrupted `make signoff`.** The RTL is frozen at commit 05f17ef, and the outline was set from it at the starting utilization of 46% (core 369.900 x 84.240 um, die 372.060 x 86.400 um, 32,146.0 um2). Run P5 built the block in one clean clone: placement at commit a55dc58, the clock tree to the routed database at daa4889 (a fix of the scan reorder, an input of the clock-tree stage only), and the ECO, `signoff run` and the project's checks at dff9611 and 2b0d6a9. `signoff run` on its database gave `SIGNOFF PASS laiwu_gemv: 29 passed` with no pending sign-off item. The project's own checks pass except the clock aims of a port-register spread of 30 ps and an insertion of about 200 ps at TT, which stand in signoff/pending. One `make signoff` from a clean checkout of a single commit, with `make handoff` inside it, has not been run yet; release 1.0 waits for it.
+**Status: release 1.0, signed off.** The RTL is frozen at commit 05f17ef, and the outline was set from it at the starting utilization of 46% (core 369.900 x 84.240 um, die 372.060 x 86.400 um, 32,146.0 um2). Run P6 is one uninterrupted `make signoff` from a clean clone of commit cc35c69, with `make handoff` inside it, and release 1.0 is that commit with its documents brought up to the run (doc/release.rst). `signoff run` on P6's database gave `SIGNOFF PASS laiwu_gemv: 29 passed` with no pending sign-off item (`signoff run --release` on the same database as well), and every project check passed except the project's own clock aims (a port-register spread of 30 ps and an insertion of about 200 ps at TT), which stand in signoff/pending. P6 rebuilt run P5's database figure for figure.
 
 ## Targets and measured results
 
-Measured figures come from run P5 ([runs/P5_full.rst](runs/P5_full.rst)), on the ECO's database. Timing is sign-off's own (extracted parasitics, 5% OCV, both modes, SS, TT and FF). Figures that involve the SRAMs rest on their typical-only Liberty with a 10% derate, so they are estimates.
+Measured figures come from run P6 ([runs/P6_release.rst](runs/P6_release.rst)), on the ECO's database of commit cc35c69. Timing is sign-off's own (extracted parasitics, 5% OCV, both modes, SS, TT and FF). Figures that involve the SRAMs rest on their typical-only Liberty with a 10% derate, so they are estimates.
 
-| target (specification) | limit | measured (P5) | state |
+| target (specification) | limit | measured (P6) | state |
 |---|---|---|---|
 | Function, bit-exact against the model | testbench passes | 12 of 12 runs on RTL; all 12 on the synthesized and the routed netlist from four starts each (`gatesim`) | met |
 | Mutants | 26 of 30, 14 of 20 in control | 28 of 30, 19 of 20; the 3 survivors are proved unobservable outside their units (`make mutant-proofs`) | met |
@@ -63,7 +63,7 @@ The test command, which CI runs (`.ci/run` installs what it uses and calls it):
 
 It runs `signoff run signoff/laiwu_gemv.toml --only lock,design,bench,mutants,coverage`, the reference model's unit tests, the four-state reset check (`scripts/fourstate.sh`), the lookup latency check on every bench run with its failing case (`make latency`, `make latency-case`), and beside them the flow from synthesis through global and detailed placement with its gate (unmatched constraints, unconstrained endpoints, illegal placement, open supplies, in both modes); then the floorplan and scan check and its failing case, and `signoff run --early` on the placed database. It takes about 18 minutes on this machine.
 
-`make signoff` rebuilds everything from a clean checkout: the flow to a routed GDS (`make place floorcheck`, `make flow-final`), the ECO stage (`make flow-eco`: threshold-voltage swaps on the routed database against extracted parasitics, which change no wire, then the final report and GDS as the flow variant eco), then, side by side, `signoff run signoff/laiwu_gemv.toml` with every check (`make signoff-run`) and the project's own checks: `make design-checks` (clock insertion, port-register spread and clock slew at every tree pin in both modes at SS, TT and FF, SLVT share and utilization), `make scan-shift` (a flush and a random pattern through all eight chains of the final netlist, with a capture between them and the scan_en protocol asserted) and `make scan-shift-cases` (its failing cases), `make routed-run` (the sustained workload on the final netlist against the chunk bound), `make fourstate`, `make xbar-report` (the crossbar's worst setup slack and peak congestion for the run record) and `make handoff`. It fails when any of them fails. The flow to GDS takes about 3.5 hours on 8 threads, most of it in detailed routing, and the checks about 25 minutes.
+`make signoff` rebuilds everything from a clean checkout: the flow to a routed GDS (`make place floorcheck`, `make flow-final`), the ECO stage (`make flow-eco`: threshold-voltage swaps on the routed database against extracted parasitics, which change no wire, then the final report and GDS as the flow variant eco), then, side by side, `signoff run signoff/laiwu_gemv.toml` with every check (`make signoff-run`) and the project's own checks: `make design-checks` (clock insertion, port-register spread and clock slew at every tree pin in both modes at SS, TT and FF, SLVT share and utilization), `make scan-shift` (a flush and a random pattern through all eight chains of the final netlist, with a capture between them and the scan_en protocol asserted) and `make scan-shift-cases` (its failing cases), `make routed-run` (the sustained workload on the final netlist against the chunk bound), `make fourstate`, `make xbar-report` (the crossbar's worst setup slack and peak congestion for the run record) and `make handoff`. It fails when any of them fails. On 8 threads the whole target took 3 h 14 min in run P6: 2 h 56 min for the flow and the ECO to GDS, 2 h 07 min of it in detailed routing (about 28 GB resident, so one at a time on this machine), and 18 minutes for the checks.
 
 `make handoff` builds the views for the top level into build/handoff/ from the final database: the GDS, a LEF abstract (pins where they are placed, signal layers obstructed, the M8 and M9 straps as supply pins), Liberty models of the functional mode at SS, TT and FF, the netlist with and without supplies, SPEF for each corner and an SDC for each mode. It reads each view back (the LEF with the kit's technology LEF, the Liberty in OpenSTA, the netlist against the LEF pins), compares the models' port timing with the block's own within 1 ps, and shows each check failing on a bad input from tests/cases/ (`make handoff-cases`).
 
