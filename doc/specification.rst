@@ -889,11 +889,17 @@ Two changes to the netlist come before the tree is built (``flow/cts.tcl``):
    of the gate, placed at the cluster's centre. The clones share their gate's
    clock, enable and ``scan_en``. The 97 gates become 554.
 
-With the gates split, every gate is a leaf driver about as deep as the
-builder's own cluster buffers, so the gated and the free registers end up at
-nearly the same depth. Left to itself, the builder puts the gates on a
+With the gates split, every gate can be a leaf driver about as deep as the
+builder's own cluster buffers. Left to itself, the builder puts the gates on a
 branch of their own and pads the free registers to match, which is what gave
-the wide spread of the first clock tree (run P3 in the run records).
+the wide spread of the first clock tree (run P3 in the run records). Up to
+run P6 the builder also built a small tree under every clone (a root buffer
+and two leaf buffers), so a gated register sat nine cells deep and the free
+registers were padded to ten with three delay buffers. Since run T1 the
+builder is given the two clock nets alone (``-clk_nets {clk reg_clk}`` in
+``CTS_ARGS``), so each clone drives its registers directly, and eight clones
+share a leaf buffer instead of four, which takes one more level out of the
+gated branch.
 
 After the tree is built (``flow/post_cts.tcl``), each SRAM gets a clock
 buffer of its own (BUFx16f). We find the nearest ungated register that shares
@@ -905,11 +911,25 @@ accumulator's leaf, which also clocked eleven ``u_outlier_in`` port
 registers, made the port-register skew and the clock slew miss. No useful
 skew is given to the banks.
 
+Each clone is also sized to its register count (ICGx1 up to 6 registers,
+ICGx2 to 12, ICGx3 to 18, ICGx4 above). Two causes of late port registers
+are removed next. A free register more than 25 um from its leaf buffer moves
+to the nearest leaf buffer of free registers, because the builder's clusters
+left a few far out (``u_accum.queue_read_q`` 62 um away and 20 ps after its
+neighbours at TT). A buffer that drives more than 10 buffers or gates of the
+tree is split in two by location, because one branching buffer in the east
+drove 18 leaf buffers and made the ``u_index_in`` and ``u_outlier_in`` port
+registers 15 ps later than the western ones at SS.
+
 The functional SDC is then read again, so that the port budgets count from
 the mean clock arrival of the built tree. Every clock driver whose load pins
-read over 55 ps of slew at SS on placement parasitics goes up one size, for
-at most four rounds, which leaves room under the 60 ps limit at TT once
-routed. The SRAM inputs get 28 ps of hold uncertainty in the flow alone (the
+read over 55 ps of slew at SS on placement parasitics goes up one size, and a
+driver already at its largest size is split in two by location, for at most
+eight rounds. This leaves room under the 60 ps limit at TT once routed. The
+builder's delay buffers on the free registers' trunk, which it added to match
+the gated branch, are then removed one by one while the free registers
+arrive more than 14 ps (about half a buffer) after the gated ones on average
+at SS. The SRAM inputs get 28 ps of hold uncertainty in the flow alone (the
 specification's 8 ps plus 20), because extraction read their hold up to
 18 ps worse than global route did in run P4. The scan chains are reordered
 by clock leaf (Scan chains). Repair then runs: slew and fanout first,
@@ -943,12 +963,14 @@ both cases.
 We aim at about 200 ps of insertion delay at the port registers, 30 ps of
 skew among them and 60 ps of clock slew at the typical corner.
 ``scripts/clock_report.tcl`` measures these on the routed block. The
-insertion aim is not met by this structure, which puts 338 ps into the
-registers at SS and 250 ps at TT (run P5), with a spread of 49 ps at SS
-among the port registers. The stricter count of Port budgets, from the ``clk`` pin,
-therefore does not hold, and the port budgets are met only against the mean
-clock arrival, as sign-off counts them. A clock spine of our own along the
-strip, with a local tree for each region, is the next step.
+structure up to run P6 put 338 ps into the registers at SS and 250 ps at TT,
+with a spread of 49 ps at SS among the port registers. The present one was
+judged through global route in run T1: on global-route parasitics it reads
+226 ps of mean insertion at TT (P5's tree read 275 ps the same way) and a
+spread of 27.4, 24.9 and 25.3 ps at SS, TT and FF. It has not yet been
+routed. The stricter count of Port budgets, from the ``clk`` pin, therefore
+does not hold yet, and the port budgets are met against the mean clock
+arrival, as sign-off counts them.
 
 Scan chains
 -----------

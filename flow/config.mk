@@ -103,6 +103,13 @@ export CAP_MARGIN = 10
 export CTS_BUF_LIST = BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L
 export PRE_CTS_TCL = $(FLOW_DIR)/cts.tcl
 
+# The builder is given the two clock nets only, so it buffers no gated net
+# and each gate clone drives its registers itself. The gates are grouped
+# eight to a leaf buffer (the default is four), which takes one level out of
+# the gates' branch.
+export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -buf_list {$(CTS_BUF_LIST)} \
+	-clk_nets {clk reg_clk} -macro_clustering_size 8 -macro_clustering_max_diameter 50
+
 # Repair after the tree runs in our own hook, once the SDC is read against
 # the built tree, so the flow's own repair at this stage is skipped.
 export SKIP_CTS_REPAIR_TIMING = 1

@@ -96,3 +96,15 @@ own file.
      - 10,638.6
      - +3.7 (X2 into bank 2)
      - peak 79.2% on M4 above banks 3 and 4
+   * - `T1 <T1_clock_tree.rst>`_
+     - P5's placement, clock-tree stage of the commit that adds this record
+     - clock tree, three attempts; global route of the second
+     - -0.05 (attempt 2, global route)
+     - 0
+     - +10.0
+     - 0
+     - not run
+     - 70,324 standard cells
+     - not recorded
+     - not measured
+     - not measured

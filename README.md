@@ -8,6 +8,8 @@ The routed block of run P6 (372.06 x 86.40 um), signal layers only: M2 blue, M3 
 
 **Status: release 1.0, signed off.** The RTL is frozen at commit 05f17ef, and the outline was set from it at the starting utilization of 46% (core 369.900 x 84.240 um, die 372.060 x 86.400 um, 32,146.0 um2). Run P6 is one uninterrupted `make signoff` from a clean clone of commit cc35c69, with `make handoff` inside it, and release 1.0 is that commit with its documents brought up to the run (doc/release.rst). `signoff run` on P6's database gave `SIGNOFF PASS laiwu_gemv: 29 passed` with no pending sign-off item (`signoff run --release` on the same database as well), and every project check passed except the project's own clock aims (a port-register spread of 30 ps and an insertion of about 200 ps at TT), which stand in signoff/pending. P6 rebuilt run P5's database figure for figure.
 
+**After release 1.0 (commit 529710c, tag v1.0), the clock-tree stage has changed.** Run T1 ([runs/T1_clock_tree.rst](runs/T1_clock_tree.rst)) made three attempts at the clock aims on P5's placement, and the second is now the flow's: the tree builder gets the two clock nets alone so that every clock-gate clone drives its registers directly, stray registers and overloaded branching buffers are mended, and the builder's trunk delay buffers come out. At global route it reads a port-register spread of 27.4, 24.9 and 25.3 ps at SS, TT and FF and a mean insertion of 226 ps at TT (P5 the same way: 51.3, 42.0 and 39.1 ps, 275 ps), with setup at -0.05 ps and no overflow. It has not been routed, so `make signoff` of this commit has not been run and the figures below remain release 1.0's.
+
 ## Targets and measured results
 
 Measured figures come from run P6 ([runs/P6_release.rst](runs/P6_release.rst)), on the ECO's database of commit cc35c69. Timing is sign-off's own (extracted parasitics, 5% OCV, both modes, SS, TT and FF). Figures that involve the SRAMs rest on their typical-only Liberty with a 10% derate, so they are estimates.
@@ -27,7 +29,7 @@ Measured figures come from run P6 ([runs/P6_release.rst](runs/P6_release.rst)), 
 | Port-register offset from the mean (sign-off) | 41.65 ps | 27.0 ps at SS, 25.8 at TT, 25.2 at FF | met |
 | Clock-pin slew at TT | 60 ps | 35.6 ps | met |
 | Data slew and capacitance | Liberty limits | worst 307.6 ps against 320 ps at SS | met |
-| Clock aims: insertion at the registers, port-register spread, slew at every tree pin | about 200 ps at TT, 30 ps, 60 ps at TT | 249.9 ps mean at TT (338.5 at SS), spread 42.7 ps at TT (49.2 at SS), 55.8 ps | insertion and spread open |
+| Clock aims: insertion at the registers, port-register spread, slew at every tree pin | about 200 ps at TT, 30 ps, 60 ps at TT | 249.9 ps mean at TT (338.5 at SS), spread 42.7 ps at TT (49.2 at SS), 55.8 ps; run T1's tree, not yet routed: 226 ps and a spread of 24.9 ps at TT at global route | insertion and spread open |
 | SLVT share | at most 28% of cells | 13.9% (10,291 of 73,982) | met |
 | Starting utilization | 46% | 45.99% | met |
 | Static IR drop per rail | at most 3% | VDD 1.87% (bank 1), VSS 2.06%, bumps every 50 um with 16 um pads | met |
