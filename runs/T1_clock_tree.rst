@@ -233,6 +233,16 @@ with placement parasitics:
 * Register clusters of 40 within 80 um: 2 ps less insertion, 252 registers
   left stray, and 74 ps of slew at a bank's clock pin.
 
+Reproduced from a clean clone
+-----------------------------
+
+``make signoff`` in a fresh clone of the commit that makes attempt 2 the
+flow's, on 8 threads from synthesis, gave the same figures at the clock-tree
+stage (1,842 hold endpoints, setup -0.0 ps, hold +7.8 ps, the same scan
+hops) and at global route (setup -0.05 ps, 120 hold buffers, no overflow,
+the layer use above). That run was stopped during detailed routing, so it
+has no routed figure either.
+
 What went unchecked
 ===================
 
