@@ -116,15 +116,18 @@ proc split_clock_driver {driver} {
   }
   lassign [split_cluster $sinks [expr {([llength $sinks] + 1) / 2}]] kept moved
 
+  # The clone and its output net take different names: Verilog gives
+  # instances and nets one name space, so a shared name makes the written
+  # netlist illegal (Verilator refuses it).
   set name "[$driver getName]_clone"
-  for {set suffix 1} {[$block findInst $name] ne "NULL" || [$block findNet $name] ne "NULL"} {incr suffix} {
+  for {set suffix 1} {[$block findInst $name] ne "NULL" || [$block findNet ${name}_net] ne "NULL"} {incr suffix} {
     set name "[$driver getName]_clone$suffix"
   }
   set clone [odb::dbInst_create $block [$driver getMaster] $name]
   foreach iterm $inputs {
     [$clone findITerm [[$iterm getMTerm] getName]] connect [$iterm getNet]
   }
-  set net [odb::dbNet_create $block $name]
+  set net [odb::dbNet_create $block ${name}_net]
   $net setSigType CLOCK
   [$clone findITerm [[$output getMTerm] getName]] connect $net
   foreach sink $moved {
