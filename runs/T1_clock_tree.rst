@@ -256,5 +256,18 @@ What went unchecked
   flow repairs with 28 ps of uncertainty, was not looked at apart from
   the stage's overall hold figure.
 * The clones that the slew sizing and the branch split make share their
-  enable and ``scan_en`` nets. Repair buffered those nets (slack above),
-  but the scan shift simulation has not run on such a netlist.
+  enable and ``scan_en`` nets. Repair buffered those nets (slack above).
+
+Netlist names
+-------------
+
+The netlist written from the clean clone's global-route database was not
+legal Verilog: the branch split and the slew loop named each clone and its
+new output net alike, and Verilog gives instances and nets one name space.
+Verilator refused it (``Instance has the same name as variable``) on 11
+clones, the only names shared between an instance and a net, so the scan
+shift check would have failed on the routed netlist. The clone's net is
+now named ``<clone>_net``. With those 11 nets renamed in that database,
+``scripts/scan_shift.sh`` passed on its netlist: 8 of 8 chains, 10,902
+scan flops, flush and random patterns with a capture between, and the
+``scan_en`` protocol held.
