@@ -345,6 +345,26 @@ foreach pair $::sram_clock_partners {
 # Scan chains by clock leaf
 source [file join [file dirname $::env(FUNC_SDC)] .. scripts scan_restitch.tcl]
 
+# Scan input hold margin
+# Sign-off read the hold from scan_in[6] into its chain's first register
+# -3.9 ps at FF in run P7, although the flow repairs hold at global route
+# with a 10 ps margin: that register is clocked 27 ps after the free
+# register that the port's input delay follows, through a gate clone. Like
+# the SRAM inputs, each chain's first register is repaired with 20 ps more
+# hold uncertainty than the specification's 8 ps, in the flow only. It
+# applies to every hold check at that register, its data input included.
+foreach port [get_ports scan_in*] {
+  foreach pin [get_fanout -from $port -endpoints_only -flat] {
+    if {![$pin is_top_level_port]} {
+      set clock_pin [get_pins -quiet "[get_full_name [$pin instance]]/CLK"]
+      if {[llength $clock_pin]} {
+        set_clock_uncertainty -hold 28 $clock_pin
+        utl::info FLW 76 "[get_full_name $port] reaches [get_full_name $pin]: 28 ps of hold uncertainty at its clock pin"
+      }
+    }
+  }
+}
+
 # Timing repair, setup and then hold, at both corners
 # The clock-gate clones share their enable and scan_en nets, which reach
 # the tree stage unbuffered, so slew and fanout repair comes first.
