@@ -932,7 +932,10 @@ arrive more than 14 ps (about half a buffer) after the gated ones on average
 at SS. The SRAM inputs get 28 ps of hold uncertainty in the flow alone (the
 specification's 8 ps plus 20), because extraction read their hold up to
 18 ps worse than global route did in run P4. The scan chains are reordered
-by clock leaf (Scan chains). Repair then runs: slew and fanout first,
+by clock leaf (Scan chains), and the first register of each chain then gets
+the same 28 ps, because a chain can start on a gate clone that is clocked
+well after the free register that the ``scan_in`` budget follows (27 ps at
+FF for ``scan_in[6]`` in run P7, which missed hold by 3.9 ps). Repair then runs: slew and fanout first,
 because the enable nets of the clones reach this stage unbuffered, with 20%
 of slew and 10% of capacitance in hand, then setup and hold at both corners
 with a hold margin of 10 ps.
@@ -964,13 +967,15 @@ We aim at about 200 ps of insertion delay at the port registers, 30 ps of
 skew among them and 60 ps of clock slew at the typical corner.
 ``scripts/clock_report.tcl`` measures these on the routed block. The
 structure up to run P6 put 338 ps into the registers at SS and 250 ps at TT,
-with a spread of 49 ps at SS among the port registers. The present one was
-judged through global route in run T1: on global-route parasitics it reads
-226 ps of mean insertion at TT (P5's tree read 275 ps the same way) and a
-spread of 27.4, 24.9 and 25.3 ps at SS, TT and FF. It has not yet been
-routed. The stricter count of Port budgets, from the ``clk`` pin, therefore
-does not hold yet, and the port budgets are met against the mean clock
-arrival, as sign-off counts them.
+with a spread of 49 ps at SS among the port registers. The present one, first
+routed in run P7, puts 272 ps into the registers at SS and 202 ps at TT, with
+a spread of 35.1 ps at SS, 30.1 ps at TT and 27.1 ps at FF. Insertion thus
+meets its aim and the spread misses it by 5 ps at SS. The spread lies in the
+free registers' trunk, whose eastern branches are slower at SS than the
+western ones (the index stream's port registers come last and the
+activation stream's first). The stricter count of Port budgets, from the
+``clk`` pin, therefore does not hold yet, and the port budgets are met
+against the mean clock arrival, as sign-off counts them.
 
 Scan chains
 -----------

@@ -108,3 +108,15 @@ own file.
      - not recorded
      - not measured
      - not measured
+   * - `P7 <P7_full.rst>`_
+     - 720215f, one ``make signoff`` from a clean clone (T1's clock tree routed)
+     - routed, ECO, GDS, whole sign-off run: SIGNOFF FAIL on one hold endpoint and the record
+     - +2.2 (after the ECO)
+     - 0
+     - -3.9 (1 endpoint, ``scan_in[6]``)
+     - 0
+     - 0 router violations; sign-off DRC and LVS pass
+     - 70,324 standard cells
+     - 10,047.2
+     - +2.2 (into ``u_lane[10]``)
+     - peak 80.4% on M4 above banks 3 and 4
