@@ -233,6 +233,14 @@ with placement parasitics:
 * Register clusters of 40 within 80 um: 2 ps less insertion, 252 registers
   left stray, and 74 ps of slew at a bank's clock pin.
 
+Routed in run P7
+----------------
+
+Run P7 routed attempt 2 (runs/P7_full.rst). The mean insertion at TT came
+to 201.5 ps, close to the projection above, and the spread to 35.1, 30.1
+and 27.1 ps at SS, TT and FF, 8 ps wider at SS than the global-route
+estimate.
+
 Reproduced from a clean clone
 -----------------------------
 
