@@ -5,20 +5,27 @@ laiwu-gemv integration notes
 ``laiwu_gemv`` goes to the top level as one flat hard block, a strip of
 372.06 x 86.40 um that sits between the HBM controller's data path on its
 north edge and the vector normalization unit on its south edge. The chip
-carries 1,024 copies. The block holds ten SRAM macros and, in run P6, 73,982
+carries 1,024 copies. The block holds ten SRAM macros and, in run P8, 70,338
 placed cells, and it runs at 1.2 GHz on ``clk`` with a 200 MHz register port
 on ``reg_clk``. What the ports do is specified in the interface document, and
 the floorplan, clocking and power grid are derived in the specification,
 Floorplan and clocking.
 
-Run P6 is the hand-off database of release 1.0: one uninterrupted
-``make signoff`` in a clean clone of commit cc35c69, which passed the whole
-sign-off (SIGNOFF PASS) and built and checked every view. Every figure below
-names the run it comes from. Most were first read on run P5, which was
-built from the same flow over several commits. P6 rebuilt the same
-database, and its sign-off report, timing tables, hand-off models, port
-timing and pin map equal P5's, so those figures are P6's. The one check
-that was not repeated on either is marked as P4's.
+Run P8 is one uninterrupted ``make signoff`` from a clean clone of commit
+27a28ed, and the views below are built from its final database. Its
+sign-off ended with::
+
+    SIGNOFF PASS laiwu_gemv: 29 passed; not applicable: lock, frozen, antenna, rebuilt, levels
+
+The project's own checks in the same target passed, apart from the clock
+aim for the port-register spread at SS (Open items), so the target itself
+ended with an error. P8 has the clock tree that replaced the one of release
+1.0 (run P6), in which every clock-gate clone drives its registers directly
+and the trunk delay buffers are gone. The flow before the clock tree is
+unchanged since P6, so the outline, pins, macros and power grid are the
+same, while clock arrival, port slack, cell count, wire, power and the
+timing models moved. Every figure below names the run it comes from. The
+one check that was not repeated after run P4 is marked as P4's.
 
 Outline and pins
 ================
@@ -43,10 +50,10 @@ and a pin's position is the centre of its shape. The flow places each field
 at fractions of the core's width or height, measured from its west or south
 edge, and spreads the pins evenly over it on the routing tracks. Every pin
 sits on the die edge, 0.024 um wide and 0.084 um deep on M4 and M5, and
-0.032 um wide and 0.070 um deep on M6 and M7. The spans were read from P6's
-final database with ``scripts/pin_map.tcl`` and are the same as in P4 and P5.
+0.032 um wide and 0.070 um deep on M6 and M7. The spans were read from P8's
+final database with ``scripts/pin_map.tcl`` and are the same as in P4 to P7.
 
-.. list-table:: Pins by interface (P6)
+.. list-table:: Pins by interface (P8)
    :header-rows: 1
    :widths: 14 8 10 12 26 30
 
@@ -133,7 +140,7 @@ Layers and routing over the block
 The block uses every metal layer, so the top level routes nothing across
 it. Signals that cross the strip must go around it.
 
-.. list-table:: Layer use (P6)
+.. list-table:: Layer use (P8)
    :header-rows: 1
    :widths: 12 64 24
 
@@ -145,22 +152,22 @@ it. Signals that cross the strip must go around it.
      - 0
    * - M2
      - signals, supply rails
-     - 104.0
+     - 104.1
    * - M3
      - signals
-     - 154.6
+     - 152.7
    * - M4
      - signals, west pins, SRAM pins and supply pins
-     - 114.0
+     - 113.9
    * - M5
      - signals, north and south pins, supply stripes over the SRAMs
-     - 26.8
+     - 24.2
    * - M6
      - signals, west pins
-     - 41.5
+     - 37.3
    * - M7
      - signals, north and south pins
-     - 3.5
+     - 2.8
    * - M8
      - horizontal straps, 0.3 um wide, VDD and VSS alternating every 0.81 um
      - 0
@@ -230,7 +237,7 @@ for. It is taken over all clock pins of the clock, the SRAMs included
 (10,775 on ``clk`` and 137 on ``reg_clk``). The tree is the same in both
 modes, so the figures hold for ``func`` and ``shift`` alike.
 
-.. list-table:: Clock arrival (P6, ps)
+.. list-table:: Clock arrival (P8, ps)
    :header-rows: 1
    :widths: 12 10 20 26 32
 
@@ -241,49 +248,49 @@ modes, so the figures hold for ``func`` and ``shift`` alike.
      - Furthest from the mean (limit)
    * - ``clk``
      - SS
-     - 338.5
-     - 316.3 to 365.4
-     - 27.0 (41.65)
+     - 271.5
+     - 261.2 to 295.5
+     - 24.0 (41.65)
    * - ``clk``
      - TT
-     - 249.9
-     - 233.1 to 275.7
-     - 25.8 (41.65)
+     - 201.5
+     - 192.4 to 221.5
+     - 20.0 (41.65)
    * - ``clk``
      - FF
-     - 198.8
-     - 185.1 to 224.1
-     - 25.2 (41.65)
+     - 161.2
+     - 152.5 to 178.7
+     - 17.5 (41.65)
    * - ``reg_clk``
      - SS
-     - 132.3
-     - 127.2 to 130.0
-     - 5.1 (250)
+     - 102.1
+     - 101.4 to 104.4
+     - 2.4 (250)
    * - ``reg_clk``
      - TT
-     - 96.7
-     - 92.9 to 95.6
-     - 3.8 (250)
+     - 74.6
+     - 74.2 to 77.1
+     - 2.5 (250)
    * - ``reg_clk``
      - FF
-     - 76.2
-     - 73.0 to 75.8
-     - 3.2 (250)
+     - 58.7
+     - 58.3 to 61.3
+     - 2.6 (250)
 
 There are 679 port registers on ``clk`` and 74 on ``reg_clk``. The mean and
 the offset from it are sign-off's (the limit is 5% of the period, and 500 ps
 in ``shift``), and the earliest and latest register come from
-``scripts/clock_report.tcl``. At every corner the earliest ``clk`` port
-register is ``u_builder.centroid_q[42]`` and the latest is
-``u_outlier_in.skid_data[29]``.
+``scripts/clock_report.tcl``. At every corner the latest ``clk`` port
+register is ``u_index_in.m_data[5]``. The earliest is
+``u_builder.centroid_q[42]`` at TT and FF and ``u_act_in.m_data[57]`` at SS.
 
 The top-level tree must reach the block's ``clk`` pin earlier than the
 neighbouring registers by the mean arrival, so that they are clocked in step
 with the block's registers. If the top level counted its delays from the
 ``clk`` pin instead, every output would lose the mean arrival from its
 setup slack and every input the same amount from its hold slack.
-``act_tready``, for example, would be left with about 217.4 - 338.5 =
--121 ps at SS. The Liberty models carry the insertion delay in their arcs, so
+``act_tready``, for example, would be left with about 227.6 - 271.5 =
+-44 ps at SS. The Liberty models carry the insertion delay in their arcs, so
 a top level timed with them sees this directly.
 
 Port timing
@@ -297,7 +304,7 @@ block meets hold with it. Inputs are timed with a BUFx2_ASAP7_75t_L driver
 and outputs with a 5 fF load. Uncertainty is 25 ps for setup and 8 ps for
 hold.
 
-.. list-table:: Port slack in ``func`` mode (P6, sign-off, ps)
+.. list-table:: Port slack in ``func`` mode (P8, sign-off, ps)
    :header-rows: 1
    :widths: 22 8 10 12 12 36
 
@@ -310,90 +317,92 @@ hold.
    * - ``index_``
      - in
      - 330
-     - 29.1
-     - 7.1
-     - ``index_tvalid`` to ``u_index_in.m_data[2]``
+     - 30.0
+     - 6.5
+     - ``index_tvalid`` to ``u_index_in.m_data[120]``
    * - ``index_tready``
      - out
      - 330
-     - 284.6
-     - 76.9
+     - 287.4
+     - 77.8
      - from ``u_index_in.s_ready``
    * - ``act_``
      - in
      - 415
-     - 29.6
-     - 13.9
+     - 44.6
+     - 9.4
      - ``act_tvalid`` to ``u_act_in.m_data[2]``
    * - ``act_tready``
      - out
      - 415
-     - 217.4
-     - 66.2
+     - 227.6
+     - 62.9
      - from ``u_act_in.s_ready``
    * - ``outlier_``
      - in
      - 415
-     - 19.2
-     - 8.3
-     - ``outlier_tvalid`` to ``u_outlier_in.m_data[45]``
+     - 25.8
+     - 7.7
+     - ``outlier_tvalid`` to ``u_outlier_in.m_data[10]``
    * - ``outlier_tready``
      - out
      - 415
-     - 194.8
-     - 84.6
+     - 207.8
+     - 78.6
      - from ``u_outlier_in.s_ready``
    * - ``result_tready``
      - in
      - 375
-     - 18.5
-     - 16.6
-     - to the enable of the clock gate ``u_accum.u_entry0_gate``
+     - 7.6
+     - 13.0
+     - to the enable of ``u_accum.u_entry0_gate.u_icg_split1``, a clone of
+       the clock gate
    * - ``result_``
      - out
      - 375
-     - 232.5
-     - 41.2
+     - 244.4
+     - 46.6
      - ``result_tvalid`` from ``u_accum``
    * - ``reg_``
      - in
      - 2,750
-     - 1,706.9
-     - 12.8
-     - ``reg_addr[13]`` to ``u_regs.chunks[7]``
+     - 1,714.8
+     - 11.7
+     - ``reg_addr[13]`` to ``u_regs.chunks[4]``
    * - ``reg_``
      - out
      - 2,750
-     - 2,084.6
-     - 43.4
+     - 2,081.3
+     - 45.7
      - ``reg_rdata[26]``
    * - ``scan_``
      - in
      - 333.2
-     - 269.9
-     - 1.1
+     - 249.4
+     - 15.5
      - ``scan_in[2]`` to the scan input of ``u_seq.chunk_timer[21]``
    * - ``scan_out``
      - out
      - 333.2
-     - 288.9
-     - 49.4
-     - ``scan_out[0]``
+     - 273.5
+     - 52.2
+     - ``scan_out[5]``
 
 Setup is tightest at SS and hold at FF for every interface. The figures are
 the worst of sign-off's paths that start or end at the ports of each
 interface, and sign-off lists the worst path at each endpoint only. On P4 we
 also timed the ports of each interface alone and got the same paths and
-slacks, but that was not repeated on P5 or P6. The ``scan_in[7]`` and
+slacks, but that was not repeated on any later run. The ``scan_in[7]`` and
 ``scan_out[7]`` budget is 2 ns on ``reg_clk``. In ``shift`` mode every port
 has a budget of 4 ns against the 10 ns clocks, and the least setup slack at a
 port is 5.46 ns at SS (``reg_addr[13]``, which is also the worst setup path of
 that mode). The port hold slacks in ``shift`` are those of ``func``, and
-the worst of them is the 1.1 ps of ``scan_in[5]`` at FF.
+the worst of them is the 6.5 ps of ``index_tvalid`` at FF.
 
 The tightest input is ``result_tready``, which drives the enables of the clock
-gates of the accumulator's result queue. Its 18.5 ps, and the 19.2 ps of
-``outlier_tvalid``, mean the top level must keep to these budgets exactly.
+gates of the accumulator's result queue and of their clones. Its 7.6 ps, and
+the 25.8 ps of ``outlier_tvalid``, mean the top level must keep to these
+budgets exactly.
 
 Resets
 ======
@@ -443,7 +452,7 @@ A tester changes ``scan_en`` only while both clocks are stopped, at least
 ``reg_clk`` and at least 833 ps after the last. The flow times ``scan_en``
 on that assumption, and the scan shift simulation asserts it.
 
-.. list-table:: Scan chains (P6)
+.. list-table:: Scan chains (P8)
    :header-rows: 1
    :widths: 12 30 14 16 28
 
@@ -473,16 +482,17 @@ flop, and a chain with an odd number of flops delivers its data inverted. No
 chain ends on a synchronizer's first stage. The lengths change with every
 placement, so a tester program must take them from the final netlist.
 ``scripts/scan_shift.sh`` shifted a flush and a random pattern through all
-eight chains of P6's routed netlist without an error.
+eight chains of P8's routed netlist without an error.
 
 Power
 =====
 
 The supply pins ``VDD`` and ``VSS`` are the block's vertical M9 straps, 1.4 um
-wide, one of each rail every 5 um and running the height of the core. In P6
+wide, one of each rail every 5 um and running the height of the core. In P8
 the 74 ``VDD`` straps run from x = 2.08 to 367.08 and the 73 ``VSS`` straps
 from x = 4.58 to 369.58, so the straps cover the whole core, the accumulator
-at the east end included. Below M9 the grid has horizontal M8 straps,
+at the east end included. The ``VSS`` strap at x = 354.58, over the
+accumulator, is missing. Below M9 the grid has horizontal M8 straps,
 rails on M1 and M2, and M5 stripes over each SRAM down to its M4 supply
 pins.
 
@@ -501,7 +511,7 @@ sign-off configuration.
    * - Rail
      - Bump centres (um)
      - Bumps
-     - On a strap (P6)
+     - On a strap (P8)
    * - ``VDD``
      - x = 12.08 + 50 n, y = 5.70 and 55.70
      - 16
@@ -515,7 +525,7 @@ The static IR drop inside the block must stay within 3% per rail. That is the
 block's own share, and the drop in the top-level grid and the package adds to
 it.
 
-.. list-table:: Static IR drop (P6, sign-off, TT, 0.7 V)
+.. list-table:: Static IR drop (P8, sign-off, TT, 0.7 V)
    :header-rows: 1
    :widths: 14 20 16 50
 
@@ -524,13 +534,13 @@ it.
      - Limit
      - Where
    * - ``VDD``
-     - 1.87% (13.1 mV)
+     - 1.85% (13.0 mV)
      - 3%
      - table bank 1 SRAM, (191.1, 22.3)
    * - ``VSS``
-     - 2.06% (14.4 mV)
+     - 2.10% (14.7 mV)
      - 3%
-     - clock buffer ``clkbuf_5_17_0_clk_regs``, (211.8, 35.6)
+     - clock buffer ``clkbuf_leaf_61_clk``, (261.1, 16.7)
 
 Sign-off fed ``VDD`` at 48 points (the 16 bumps on three straps each) and
 ``VSS`` at 42.
@@ -539,7 +549,7 @@ The activity comes from the testbench's sustained workload
 (``+test=workload``, 11.94 us). Sign-off analysed the typical corner only, so
 there is no figure for SS or FF.
 
-.. list-table:: Power in ``func`` mode (P6, sign-off, mW)
+.. list-table:: Power in ``func`` mode (P8, sign-off, mW)
    :header-rows: 1
    :widths: 40 20 40
 
@@ -550,20 +560,20 @@ there is no figure for SS or FF.
      - 72.7
      - estimate, typical-only macro views
    * - clock network
-     - 9.4
+     - 6.5
      -
    * - registers
      - 8.1
      -
    * - logic
-     - 7.7
+     - 7.6
      -
    * - total
-     - 98.0
-     - of which 1.46 mW leakage
+     - 95.0
+     - of which 1.45 mW leakage
 
-At TT the block draws about 140 mA on each rail, which is about 8.8 mA for
-each of the 16 ``VDD`` bumps and 10 mA for each of the 14 ``VSS`` bumps.
+At TT the block draws about 136 mA on each rail, which is about 8.5 mA for
+each of the 16 ``VDD`` bumps and 9.7 mA for each of the 14 ``VSS`` bumps.
 
 SRAM models
 ===========
@@ -628,9 +638,9 @@ Timing models
 The Liberty models (``laiwu_gemv_SS.lib``, ``_TT.lib`` and ``_FF.lib``)
 cover the ``func`` mode. Setup and hold of every input include the block's
 5% OCV. Clock to output is the latest value at SS and TT and the earliest at
-FF, at the specification's 5 fF. On the other edge it is up to 70 ps off,
+FF, at the specification's 5 fF. On the other edge it is up to 64 ps off,
 and at 20 fF up to 5.7 ps optimistic (``build/handoff/port_timing.txt``, on
-run P6's database). Because the arcs already carry the block's OCV, the top
+run P8's database). Because the arcs already carry the block's OCV, the top
 level should not derate the block's instances again. ``rst_n`` and
 ``reg_rst_n`` have no arc, nor have ``scan_en`` and ``scan_mode`` (constant
 in ``func``) or the unread inputs. The models are estimates, since the SRAMs
@@ -645,24 +655,26 @@ same corner and fails beyond 1 ps.
 Open items
 ==========
 
-Every sign-off item passes on run P6. Two aims of our own for the clock tree
-are still missed. The first is the only entry left in ``signoff/pending``,
-and the second is noted here only.
+Every sign-off item passes on run P8. One aim of our own for the clock tree
+is still missed at the slow corner, and it is the only entry in
+``signoff/pending``. The insertion aim is now met.
 
 .. list-table::
    :header-rows: 1
    :widths: 40 36 24
 
    * - Item
-     - P6
+     - P8
      - Aim
    * - spread of the ``clk`` port registers, earliest to latest
-     - 49.2 ps at SS, 42.7 ps at TT, 39.0 ps at FF
+     - 34.3 ps at SS, 29.0 ps at TT, 26.2 ps at FF
      - 30 ps
    * - insertion delay at the ``clk`` registers, TT
-     - 249.9 ps (mean)
+     - 201.5 ps (mean)
      - about 200 ps
 
-Neither is a sign-off limit. The spread is set by the tree builder's own
-clustering, and sign-off's own port check (furthest from the mean) passes
-at every corner, as the clock arrival table shows.
+The spread is not a sign-off limit, and sign-off's own port check (furthest
+from the mean) passes at every corner with at least 17 ps in hand, as the
+clock arrival table shows. At SS the index stream's port registers in the
+east come last, because the free registers' trunk branches there are slower
+than in the west.

@@ -120,3 +120,15 @@ own file.
      - 10,047.2
      - +2.2 (into ``u_lane[10]``)
      - peak 80.4% on M4 above banks 3 and 4
+   * - `P8 <P8_full.rst>`_
+     - 27a28ed, one ``make signoff`` from a clean clone
+     - routed, ECO, GDS, whole sign-off run and hand-off views: SIGNOFF PASS
+     - +3.0 (after the ECO)
+     - 0
+     - +2.5
+     - 0
+     - 0 router violations; sign-off DRC and LVS pass
+     - 70,338 standard cells
+     - 10,048.4
+     - +3.0 (into bank 7)
+     - peak 81.2% on M4 above banks 3 and 4
