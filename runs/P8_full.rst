@@ -15,7 +15,9 @@ Sign-off gave::
     SIGNOFF PASS laiwu_gemv: 29 passed; not applicable: lock, frozen, antenna, rebuilt, levels
 
 ``lock`` is not applicable in a clone that has no lock beside it; in the
-working tree ``signoff run --only lock`` passes. The target itself exits
+working tree ``signoff run --only lock`` passes. ``signoff run --release``
+on the same database, run after the target in the same clone with its own
+output folder, gave the same verdict. The target itself exits
 non-zero for one reason, the project's spread aim at SS, which is in
 signoff/pending::
 
