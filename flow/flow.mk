@@ -19,6 +19,9 @@ FLOW_MAKE = $(MAKE) -C $(FLOW_HOME) \
 FLOW_RESULTS = $(abspath $(FLOW_WORK))/results/asap7/laiwu_gemv/base
 FLOW_LOGS = $(abspath $(FLOW_WORK))/logs/asap7/laiwu_gemv/base
 FLOW_SLOW_LIBS = $(shell $(FLOW_MAKE) -s print-SLOW_LIB_FILES | sed -n 's/^SLOW_LIB_FILES: //p')
+FLOW_FAST_LIBS = $(shell $(FLOW_MAKE) -s print-FAST_LIB_FILES | sed -n 's/^FAST_LIB_FILES: //p')
+FLOW_TYPICAL_LIBS = $(shell $(FLOW_MAKE) -s print-TC_NLDM_LIB_FILES | sed -n 's/^TC_NLDM_LIB_FILES: //p') \
+	$(shell $(FLOW_MAKE) -s print-ADDITIONAL_LIBS | sed -n 's/^ADDITIONAL_LIBS: //p')
 FLOW_OPENROAD = openroad -exit -no_init -threads $(FLOW_CORES)
 
 .PHONY: flow-synth flow-floorplan place flow-final flow-eco flow-eco-route floorcheck floorcheck-case flow-gate flow-clean
@@ -40,10 +43,12 @@ place:
 flow-final:
 	$(FLOW_MAKE) finish
 
-# ECO on the routed database, as the flow variant eco: threshold-voltage
-# swaps against the flow's extracted parasitics (flow/eco_vt.tcl), which
-# change no wire, then the flow's final report and GDS. Each part runs under
-# a time limit.
+# ECO on the routed database, as the flow variant eco, by threshold-voltage
+# swaps against the flow's extracted parasitics, which change no wire: first
+# the clk port registers' clock balance at SS in a session of its own
+# (flow/eco_clock.tcl), reported at TT and FF in one session each, then the
+# setup, hold and slew swaps (flow/eco_vt.tcl), then the flow's final report
+# and GDS. Each part runs under a time limit.
 FLOW_ECO_RESULTS = $(abspath $(FLOW_WORK))/results/asap7/laiwu_gemv/eco
 FLOW_ECO_LOGS = $(abspath $(FLOW_WORK))/logs/asap7/laiwu_gemv/eco
 FLOW_ECO_MINUTES = 40
@@ -53,6 +58,25 @@ flow-eco:
 	rm -f $(FLOW_ECO_RESULTS)/* $(FLOW_ECO_LOGS)/*.log
 	cp $(FLOW_RESULTS)/1_2_yosys.v $(FLOW_RESULTS)/5_route.sdc $(FLOW_RESULTS)/6_1_fill.odb $(FLOW_RESULTS)/6_1_fill.sdc $(FLOW_ECO_RESULTS)/
 	cp $(FLOW_RESULTS)/6_final.spef $(FLOW_ECO_RESULTS)/6_base.spef
+	mkdir -p $(FLOW_ECO_LOGS)
+	@echo "clock balance at SS, log $(FLOW_ECO_LOGS)/6_0_clock_slow.log"
+	@cd $(FLOW_ROOT) && ECO_CLOCK_STEP=balance ECO_CLOCK_CORNER=slow ECO_CLOCK_LIBS="$(FLOW_SLOW_LIBS)" \
+		ECO_CLOCK_DB=$(FLOW_ECO_RESULTS)/6_1_fill.odb ECO_CLOCK_SPEF=$(FLOW_ECO_RESULTS)/6_base.spef \
+		ECO_CLOCK_SWAPS=$(FLOW_ECO_RESULTS)/clock_swaps.txt FUNC_SDC=$(FLOW_ROOT)/constraints/laiwu_gemv_func.sdc \
+		timeout -k 1m $(FLOW_ECO_MINUTES)m openroad -exit -no_init -threads 1 flow/eco_clock.tcl \
+		> $(FLOW_ECO_LOGS)/6_0_clock_slow.log 2>&1 || \
+		{ echo "FAIL  the clock balance stopped or passed $(FLOW_ECO_MINUTES) minutes (log $(FLOW_ECO_LOGS)/6_0_clock_slow.log)"; exit 1; }
+	@grep FLW-008 $(FLOW_ECO_LOGS)/6_0_clock_slow.log
+	@cd $(FLOW_ROOT) && for corner in fast typical; do \
+		if [ $$corner = fast ]; then libs="$(FLOW_FAST_LIBS)"; else libs="$(FLOW_TYPICAL_LIBS)"; fi; \
+		ECO_CLOCK_STEP=report ECO_CLOCK_CORNER=$$corner ECO_CLOCK_LIBS="$$libs" \
+			ECO_CLOCK_DB=$(FLOW_ECO_RESULTS)/6_1_fill.odb ECO_CLOCK_SPEF=$(FLOW_ECO_RESULTS)/6_base.spef \
+			FUNC_SDC=$(FLOW_ROOT)/constraints/laiwu_gemv_func.sdc \
+			timeout -k 1m $(FLOW_ECO_MINUTES)m openroad -exit -no_init -threads 1 flow/eco_clock.tcl \
+			> $(FLOW_ECO_LOGS)/6_0_clock_$$corner.log 2>&1 || \
+			{ echo "FAIL  the clock report at $$corner stopped (log $(FLOW_ECO_LOGS)/6_0_clock_$$corner.log)"; exit 1; }; \
+		grep FLW-008 $(FLOW_ECO_LOGS)/6_0_clock_$$corner.log; \
+	done
 	timeout -k 1m $(FLOW_ECO_MINUTES)m $(FLOW_MAKE) FLOW_VARIANT=eco run \
 		RUN_SCRIPT=$(FLOW_ROOT)/flow/eco_vt.tcl RUN_LOG_NAME_STEM=6_0_eco || \
 		{ echo "FAIL  the ECO stopped or passed $(FLOW_ECO_MINUTES) minutes (log $(FLOW_ECO_LOGS)/6_0_eco.log)"; exit 1; }
