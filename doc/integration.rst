@@ -5,27 +5,28 @@ laiwu-gemv integration notes
 ``laiwu_gemv`` goes to the top level as one flat hard block, a strip of
 372.06 x 86.40 um that sits between the HBM controller's data path on its
 north edge and the vector normalization unit on its south edge. The chip
-carries 1,024 copies. The block holds ten SRAM macros and, in run P8, 70,338
+carries 1,024 copies. The block holds ten SRAM macros and, in run P9, 70,338
 placed cells, and it runs at 1.2 GHz on ``clk`` with a 200 MHz register port
 on ``reg_clk``. What the ports do is specified in the interface document, and
 the floorplan, clocking and power grid are derived in the specification,
 Floorplan and clocking.
 
-Run P8 is one uninterrupted ``make signoff`` from a clean clone of commit
-27a28ed, and the views below are built from its final database. Its
+Run P9 is one uninterrupted ``make signoff`` from a clean clone of commit
+6f86c3a, and the views below are built from its final database. Its
 sign-off ended with::
 
     SIGNOFF PASS laiwu_gemv: 29 passed; not applicable: lock, frozen, antenna, rebuilt, levels
 
-The project's own checks in the same target passed, apart from the clock
-aim for the port-register spread at SS (Open items), so the target itself
-ended with an error. P8 has the clock tree that replaced the one of release
-1.0 (run P6), in which every clock-gate clone drives its registers directly
-and the trunk delay buffers are gone. The flow before the clock tree is
-unchanged since P6, so the outline, pins, macros and power grid are the
-same, while clock arrival, port slack, cell count, wire, power and the
-timing models moved. Every figure below names the run it comes from. The
-one check that was not repeated after run P4 is marked as P4's.
+The target passed with every one of the project's own checks, so nothing is
+open. Against run P8, P9 changes only the ECO stage, which now balances the
+clock of the ``clk`` port registers by swapping clock buffers from the L to
+the SL flavour before the threshold-voltage swaps. The outline, pins, macros,
+power grid, clock-tree structure and routes are those of P8, while clock
+arrival, port slack, power and the timing models moved. The clock tree is
+the one that replaced the tree of release 1.0 (run P6), in which every
+clock-gate clone drives its registers directly and the trunk delay buffers
+are gone. Every figure below names the run it comes from. The one check that
+was not repeated after run P4 is marked as P4's.
 
 Outline and pins
 ================
@@ -50,10 +51,10 @@ and a pin's position is the centre of its shape. The flow places each field
 at fractions of the core's width or height, measured from its west or south
 edge, and spreads the pins evenly over it on the routing tracks. Every pin
 sits on the die edge, 0.024 um wide and 0.084 um deep on M4 and M5, and
-0.032 um wide and 0.070 um deep on M6 and M7. The spans were read from P8's
-final database with ``scripts/pin_map.tcl`` and are the same as in P4 to P7.
+0.032 um wide and 0.070 um deep on M6 and M7. The spans were read from P9's
+final database with ``scripts/pin_map.tcl`` and are the same as in P4 to P8.
 
-.. list-table:: Pins by interface (P8)
+.. list-table:: Pins by interface (P9)
    :header-rows: 1
    :widths: 14 8 10 12 26 30
 
@@ -140,7 +141,7 @@ Layers and routing over the block
 The block uses every metal layer, so the top level routes nothing across
 it. Signals that cross the strip must go around it.
 
-.. list-table:: Layer use (P8)
+.. list-table:: Layer use (P9)
    :header-rows: 1
    :widths: 12 64 24
 
@@ -237,7 +238,7 @@ for. It is taken over all clock pins of the clock, the SRAMs included
 (10,775 on ``clk`` and 137 on ``reg_clk``). The tree is the same in both
 modes, so the figures hold for ``func`` and ``shift`` alike.
 
-.. list-table:: Clock arrival (P8, ps)
+.. list-table:: Clock arrival (P9, ps)
    :header-rows: 1
    :widths: 12 10 20 26 32
 
@@ -248,19 +249,19 @@ modes, so the figures hold for ``func`` and ``shift`` alike.
      - Furthest from the mean (limit)
    * - ``clk``
      - SS
-     - 271.5
-     - 261.2 to 295.5
-     - 24.0 (41.65)
+     - 271.3
+     - 261.2 to 284.8
+     - 13.5 (41.65)
    * - ``clk``
      - TT
-     - 201.5
-     - 192.4 to 221.5
-     - 20.0 (41.65)
+     - 201.4
+     - 192.4 to 216.0
+     - 14.7 (41.65)
    * - ``clk``
      - FF
-     - 161.2
-     - 152.5 to 178.7
-     - 17.5 (41.65)
+     - 161.1
+     - 152.5 to 176.6
+     - 15.5 (41.65)
    * - ``reg_clk``
      - SS
      - 102.1
@@ -280,8 +281,9 @@ modes, so the figures hold for ``func`` and ``shift`` alike.
 There are 679 port registers on ``clk`` and 74 on ``reg_clk``. The mean and
 the offset from it are sign-off's (the limit is 5% of the period, and 500 ps
 in ``shift``), and the earliest and latest register come from
-``scripts/clock_report.tcl``. At every corner the latest ``clk`` port
-register is ``u_index_in.m_data[5]``. The earliest is
+``scripts/clock_report.tcl``. The latest ``clk`` port register is
+``u_index_in.skid_data[23]`` at SS, ``u_index_in.skid_data[121]`` at TT and
+``u_outlier_in.skid_data[29]`` at FF. The earliest is
 ``u_builder.centroid_q[42]`` at TT and FF and ``u_act_in.m_data[57]`` at SS.
 
 The top-level tree must reach the block's ``clk`` pin earlier than the
@@ -289,7 +291,7 @@ neighbouring registers by the mean arrival, so that they are clocked in step
 with the block's registers. If the top level counted its delays from the
 ``clk`` pin instead, every output would lose the mean arrival from its
 setup slack and every input the same amount from its hold slack.
-``act_tready``, for example, would be left with about 227.6 - 271.5 =
+``act_tready``, for example, would be left with about 227.1 - 271.3 =
 -44 ps at SS. The Liberty models carry the insertion delay in their arcs, so
 a top level timed with them sees this directly.
 
@@ -304,7 +306,7 @@ block meets hold with it. Inputs are timed with a BUFx2_ASAP7_75t_L driver
 and outputs with a 5 fF load. Uncertainty is 25 ps for setup and 8 ps for
 hold.
 
-.. list-table:: Port slack in ``func`` mode (P8, sign-off, ps)
+.. list-table:: Port slack in ``func`` mode (P9, sign-off, ps)
    :header-rows: 1
    :widths: 22 8 10 12 12 36
 
@@ -317,51 +319,51 @@ hold.
    * - ``index_``
      - in
      - 330
-     - 30.0
-     - 6.5
+     - 30.5
+     - 5.4
      - ``index_tvalid`` to ``u_index_in.m_data[120]``
    * - ``index_tready``
      - out
      - 330
-     - 287.4
+     - 293.2
      - 77.8
      - from ``u_index_in.s_ready``
    * - ``act_``
      - in
      - 415
-     - 44.6
-     - 9.4
+     - 45.1
+     - 7.7
      - ``act_tvalid`` to ``u_act_in.m_data[2]``
    * - ``act_tready``
      - out
      - 415
-     - 227.6
-     - 62.9
+     - 227.1
+     - 64.7
      - from ``u_act_in.s_ready``
    * - ``outlier_``
      - in
      - 415
-     - 25.8
-     - 7.7
+     - 26.3
+     - 6.6
      - ``outlier_tvalid`` to ``u_outlier_in.m_data[10]``
    * - ``outlier_tready``
      - out
      - 415
-     - 207.8
-     - 78.6
+     - 207.4
+     - 80.3
      - from ``u_outlier_in.s_ready``
    * - ``result_tready``
      - in
      - 375
-     - 7.6
-     - 13.0
+     - 8.1
+     - 11.3
      - to the enable of ``u_accum.u_entry0_gate.u_icg_split1``, a clone of
        the clock gate
    * - ``result_``
      - out
      - 375
-     - 244.4
-     - 46.6
+     - 243.9
+     - 48.3
      - ``result_tvalid`` from ``u_accum``
    * - ``reg_``
      - in
@@ -378,13 +380,13 @@ hold.
    * - ``scan_``
      - in
      - 333.2
-     - 249.4
-     - 15.5
+     - 249.9
+     - 13.8
      - ``scan_in[2]`` to the scan input of ``u_seq.chunk_timer[21]``
    * - ``scan_out``
      - out
      - 333.2
-     - 273.5
+     - 273.0
      - 52.2
      - ``scan_out[5]``
 
@@ -397,11 +399,11 @@ slacks, but that was not repeated on any later run. The ``scan_in[7]`` and
 has a budget of 4 ns against the 10 ns clocks, and the least setup slack at a
 port is 5.46 ns at SS (``reg_addr[13]``, which is also the worst setup path of
 that mode). The port hold slacks in ``shift`` are those of ``func``, and
-the worst of them is the 6.5 ps of ``index_tvalid`` at FF.
+the worst of them is the 5.4 ps of ``index_tdata[52]`` at FF.
 
 The tightest input is ``result_tready``, which drives the enables of the clock
-gates of the accumulator's result queue and of their clones. Its 7.6 ps, and
-the 25.8 ps of ``outlier_tvalid``, mean the top level must keep to these
+gates of the accumulator's result queue and of their clones. Its 8.1 ps, and
+the 26.3 ps of ``outlier_tvalid``, mean the top level must keep to these
 budgets exactly.
 
 Resets
@@ -452,7 +454,7 @@ A tester changes ``scan_en`` only while both clocks are stopped, at least
 ``reg_clk`` and at least 833 ps after the last. The flow times ``scan_en``
 on that assumption, and the scan shift simulation asserts it.
 
-.. list-table:: Scan chains (P8)
+.. list-table:: Scan chains (P9)
    :header-rows: 1
    :widths: 12 30 14 16 28
 
@@ -482,13 +484,13 @@ flop, and a chain with an odd number of flops delivers its data inverted. No
 chain ends on a synchronizer's first stage. The lengths change with every
 placement, so a tester program must take them from the final netlist.
 ``scripts/scan_shift.sh`` shifted a flush and a random pattern through all
-eight chains of P8's routed netlist without an error.
+eight chains of P9's routed netlist without an error.
 
 Power
 =====
 
 The supply pins ``VDD`` and ``VSS`` are the block's vertical M9 straps, 1.4 um
-wide, one of each rail every 5 um and running the height of the core. In P8
+wide, one of each rail every 5 um and running the height of the core. In P9
 the 74 ``VDD`` straps run from x = 2.08 to 367.08 and the 73 ``VSS`` straps
 from x = 4.58 to 369.58, so the straps cover the whole core, the accumulator
 at the east end included. The ``VSS`` strap at x = 354.58, over the
@@ -511,7 +513,7 @@ sign-off configuration.
    * - Rail
      - Bump centres (um)
      - Bumps
-     - On a strap (P8)
+     - On a strap (P9)
    * - ``VDD``
      - x = 12.08 + 50 n, y = 5.70 and 55.70
      - 16
@@ -525,7 +527,7 @@ The static IR drop inside the block must stay within 3% per rail. That is the
 block's own share, and the drop in the top-level grid and the package adds to
 it.
 
-.. list-table:: Static IR drop (P8, sign-off, TT, 0.7 V)
+.. list-table:: Static IR drop (P9, sign-off, TT, 0.7 V)
    :header-rows: 1
    :widths: 14 20 16 50
 
@@ -549,7 +551,7 @@ The activity comes from the testbench's sustained workload
 (``+test=workload``, 11.94 us). Sign-off analysed the typical corner only, so
 there is no figure for SS or FF.
 
-.. list-table:: Power in ``func`` mode (P8, sign-off, mW)
+.. list-table:: Power in ``func`` mode (P9, sign-off, mW)
    :header-rows: 1
    :widths: 40 20 40
 
@@ -560,7 +562,7 @@ there is no figure for SS or FF.
      - 72.7
      - estimate, typical-only macro views
    * - clock network
-     - 6.5
+     - 6.6
      -
    * - registers
      - 8.1
@@ -569,7 +571,7 @@ there is no figure for SS or FF.
      - 7.6
      -
    * - total
-     - 95.0
+     - 95.1
      - of which 1.45 mW leakage
 
 At TT the block draws about 136 mA on each rail, which is about 8.5 mA for
@@ -638,9 +640,9 @@ Timing models
 The Liberty models (``laiwu_gemv_SS.lib``, ``_TT.lib`` and ``_FF.lib``)
 cover the ``func`` mode. Setup and hold of every input include the block's
 5% OCV. Clock to output is the latest value at SS and TT and the earliest at
-FF, at the specification's 5 fF. On the other edge it is up to 64 ps off,
+FF, at the specification's 5 fF. On the other edge it is up to 63 ps off,
 and at 20 fF up to 5.7 ps optimistic (``build/handoff/port_timing.txt``, on
-run P8's database). Because the arcs already carry the block's OCV, the top
+run P9's database). Because the arcs already carry the block's OCV, the top
 level should not derate the block's instances again. ``rst_n`` and
 ``reg_rst_n`` have no arc, nor have ``scan_en`` and ``scan_mode`` (constant
 in ``func``) or the unread inputs. The models are estimates, since the SRAMs
@@ -655,26 +657,34 @@ same corner and fails beyond 1 ps.
 Open items
 ==========
 
-Every sign-off item passes on run P8. One aim of our own for the clock tree
-is still missed at the slow corner, and it is the only entry in
-``signoff/pending``. The insertion aim is now met.
+Nothing is open on run P9. Every sign-off item passes, and so does every aim
+of our own for the clock tree. The spread of the ``clk`` port registers has
+met its aim of 30 ps since P9, at 23.6 ps at SS, 23.6 ps at TT and 24.1 ps at
+FF, because the ECO stage moves 21 clock buffers above the latest port
+registers from the L to the SL flavour on the routed database. Sign-off's own
+port check (furthest from the mean) passes at every corner with at least
+26 ps in hand.
+
+A few weaknesses remain that the top level has to allow for.
 
 .. list-table::
    :header-rows: 1
-   :widths: 40 36 24
+   :widths: 30 22 48
 
    * - Item
-     - P8
-     - Aim
-   * - spread of the ``clk`` port registers, earliest to latest
-     - 34.3 ps at SS, 29.0 ps at TT, 26.2 ps at FF
-     - 30 ps
-   * - insertion delay at the ``clk`` registers, TT
-     - 201.5 ps (mean)
-     - about 200 ps
-
-The spread is not a sign-off limit, and sign-off's own port check (furthest
-from the mean) passes at every corner with at least 17 ps in hand, as the
-clock arrival table shows. At SS the index stream's port registers in the
-east come last, because the free registers' trunk branches there are slower
-than in the west.
+     - P9
+     - At the top level
+   * - setup margin of ``result_tready`` at SS
+     - 8.1 ps
+     - The path ends on the enables of the accumulator's clock-gate
+       clones. The top level must keep to the 375 ps budget exactly.
+   * - ``VSS`` strap on M9 at x = 354.58 um, over the accumulator
+     - missing, 73 ``VSS`` straps
+     - The LEF abstract has no ``VSS`` pin there, and no ``VSS`` bump of
+       our IR analysis lands on the accumulator. A top-level grid that
+       expects a ``VSS`` strap every 5 um must leave that one out.
+   * - sign-off DRC coverage
+     - 69 of the die's 342 windows of 10 um
+     - The kit's deck ran on a fifth of the block, as on every run, and the
+       router reported 0 violations. The chip-level DRC of the merged GDS
+       has to cover the whole block.

@@ -968,14 +968,21 @@ skew among them and 60 ps of clock slew at the typical corner.
 ``scripts/clock_report.tcl`` measures these on the routed block. The
 structure up to run P6 put 338 ps into the registers at SS and 250 ps at TT,
 with a spread of 49 ps at SS among the port registers. The present one, first
-routed in run P7, puts 272 ps into the registers at SS and 202 ps at TT, with
-a spread of 35.1 ps at SS, 30.1 ps at TT and 27.1 ps at FF. Insertion thus
-meets its aim and the spread misses it by 5 ps at SS. The spread lies in the
-free registers' trunk, whose eastern branches are slower at SS than the
-western ones (the index stream's port registers come last and the
-activation stream's first). The stricter count of Port budgets, from the
-``clk`` pin, therefore does not hold yet, and the port budgets are met
-against the mean clock arrival, as sign-off counts them.
+routed in run P7, puts 272 ps into the registers at SS and 202 ps at TT, so
+insertion meets its aim. Routed, its port registers spread over 34.3 ps at
+SS, 29.0 ps at TT and 26.2 ps at FF (run P8): the index and outlier streams'
+port registers in the east hang on trunk branches with long wires and come
+last, the activation stream's in the west first. The tree stage's estimate
+had put that spread at 22 ps at SS and global route at 27 ps; the long
+branches came out slower once their wires were extracted. The ECO stage
+therefore balances the port registers on the extracted parasitics (Cell
+flavours): clock buffers above the latest port registers go from the L to
+the SL flavour, which moves no wire. In run P9 it swapped 21 buffers, and
+the spread came to 23.6 ps at SS, 23.6 ps at TT and 24.1 ps at FF, within
+the aim at every corner. The stricter count of Port budgets, from the
+``clk`` pin, needs less insertion than this and does not hold yet, so the
+port budgets are met against the mean clock arrival, as sign-off counts
+them.
 
 Scan chains
 -----------
@@ -1031,16 +1038,25 @@ Cell flavours
 -------------
 
 LVT is the base flavour for flops and clock buffers. SLVT is added only by
-repair, to at most 28% of cells.
+repair and by the ECO stage, to at most 28% of cells.
 
-The ECO stage (``flow/eco_vt.tcl``) mends what is left on the routed database
-by flavour swaps alone. The L, R and SL flavours of a cell share footprint and
-pins, so a swap moves no wire. Cells on setup paths under 2 ps at SS go one
-flavour faster, and cells on hold paths under 2 ps at FF one flavour slower
-where setup keeps 20 ps (8 ps in a second pass that may also take the launch
-flop). Drivers of slew misses go to SL. Clock-tree cells and clock gates keep
-their flavour. It reads the flow's SPEF for both corners and the committed SDC
-with ``scan_en`` held, as sign-off does.
+The ECO stage mends what is left on the routed database by flavour swaps
+alone. The L, R and SL flavours of a cell share footprint and pins, so a swap
+moves no wire. It first balances the clock of the ``clk`` port registers
+(``flow/eco_clock.tcl``), in a session of its own with only the SS libraries
+and the flow's SPEF loaded, since several corners in one session mix their
+delays: the nearest L buffer above the latest port register goes to SL, unless
+a port register below that buffer comes within 12 ps of the earliest, in which
+case the next buffer up is taken, until the spread is within 24 ps. The spread
+and the worst setup and hold are then reported at FF and at TT, in one session
+each. ``flow/eco_vt.tcl`` follows. Cells on setup paths under 2 ps at SS go
+one flavour faster, and cells on hold paths under 2 ps at FF one flavour
+slower where setup keeps 20 ps (8 ps in a second pass that may also take the
+launch flop). Drivers of slew misses go to SL. This step leaves clock-tree
+cells and clock gates as they are. It reads the flow's SPEF for both corners
+and the committed SDC with ``scan_en`` held, as sign-off does, but loads SS
+and FF in one session, and there it reads hold at FF a few ps worse than
+sign-off: on run P8's final database -0.9 ps against sign-off's +2.5 ps.
 
 Sizes and margins
 =================

@@ -132,3 +132,15 @@ own file.
      - 10,048.4
      - +3.0 (into bank 7)
      - peak 81.2% on M4 above banks 3 and 4
+   * - `P9 <P9_full.rst>`_
+     - 6f86c3a, one ``make signoff`` from a clean clone (ECO clock balance)
+     - routed, ECO, GDS, whole sign-off run and hand-off views: SIGNOFF PASS, every project check passing
+     - +3.0 (after the ECO)
+     - 0
+     - +2.5
+     - 0
+     - 0 router violations; sign-off DRC and LVS pass
+     - 70,338 standard cells
+     - 10,048.4
+     - +3.0 (into bank 7)
+     - peak 81.2% on M4 above banks 3 and 4

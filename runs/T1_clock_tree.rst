@@ -239,7 +239,9 @@ Routed in run P7
 Run P7 routed attempt 2 (runs/P7_full.rst). The mean insertion at TT came
 to 201.5 ps, close to the projection above, and the spread to 35.1, 30.1
 and 27.1 ps at SS, TT and FF, 8 ps wider at SS than the global-route
-estimate.
+estimate. Run P9 (runs/P9_full.rst) closed the spread in the ECO stage, on
+the routed database, by taking 21 clock buffers above the latest port
+registers from LVT to SLVT: 23.6, 23.6 and 24.1 ps at SS, TT and FF.
 
 Reproduced from a clean clone
 -----------------------------
