@@ -16,7 +16,10 @@ Sign-off gave::
     SIGNOFF PASS laiwu_gemv: 29 passed; not applicable: lock, frozen, antenna, rebuilt, levels
 
 ``lock`` is not applicable in a clone that has no lock beside it; in the
-working tree ``signoff run --only lock`` passes. ``make signoff`` itself
+working tree ``signoff run --only lock`` passes. ``signoff run --release`` on
+the same database, from a clone of commit 17427bb (this record's first
+version, with signoff/pending emptied) and with its own output folder, gave
+the same verdict in 32 minutes. ``make signoff`` itself
 exited with status 0: every project check passed, among them ``make design-checks``
 with the port-register spread now within the aim at every corner::
 
@@ -218,5 +221,11 @@ What went unchecked
   drives eight clone enables with 216 ps of slew (P8's database, read by
   hand); it was not changed.
 * The threshold ECO still loads SS and FF in one session (above).
-* DRC ran on 69 of the die's 342 windows, as in every run, and the M9 VSS
-  strap at x = 354.58 um is still missing.
+* Sign-off's DRC runs on 69 of the die's 342 windows of 10 um, drawn at
+  random. Three further draws on P9's database (``signoff run --only drc
+  --seed 11``, ``12`` and ``13``, each with its own output folder, about
+  11 minutes each) also passed with no violation. The four draws overlap, so
+  together they cover fewer than 276 windows, and the rest of the die was
+  not checked by the deck.
+* The M9 VSS strap at x = 354.58 um, over the accumulator's west edge, is
+  still missing.

@@ -8,6 +8,8 @@ The routed block of run P9 (372.06 x 86.40 um), signal layers only: M2 blue, M3 
 
 **Status: signed off on run P9 (commit 6f86c3a), with every target and every clock aim of the project met.** The RTL is frozen at commit 05f17ef, and the outline was set from it at the starting utilization of 46% (core 369.900 x 84.240 um, die 372.060 x 86.400 um, 32,146.0 um2). Run P9 ([runs/P9_full.rst](runs/P9_full.rst)) is one uninterrupted `make signoff` from a clean clone of commit 6f86c3a, with `make handoff` inside it. `signoff run` on its database gave `SIGNOFF PASS laiwu_gemv: 29 passed` with no pending sign-off item, the target exited with status 0 with every project check passing, and signoff/pending is empty. Commits after 6f86c3a change documents and signoff/pending only.
 
+Still open, though no target depends on them (runs/P9_full.rst, What went unchecked): the M9 `VSS` strap at x = 354.58 um, over the accumulator's west edge, is missing (IR drop passes without it); the threshold-voltage part of the ECO loads SS and FF in one session and reads hold at FF a few ps worse than sign-off; sign-off's DRC runs on 69 of the die's 342 windows (three more draws with `--seed` also passed, overlapping, so fewer than 276 windows were checked); and the thinnest port margin, `result_tready` setup at SS, is 8.1 ps.
+
 Release 1.0 (commit 529710c, tag v1.0, run P6, doc/release.rst) had the clock tree that the builder makes from its own clusters. P9 has the tree of run T1 ([runs/T1_clock_tree.rst](runs/T1_clock_tree.rst)), in which every clock-gate clone drives its registers directly and the builder's trunk delay buffers are removed. It took the mean insertion at TT from 249.9 to 201.4 ps, which meets the aim of about 200 ps, and 3,644 cells out. Run P7 ([runs/P7_full.rst](runs/P7_full.rst)) first routed that tree and missed hold by 3.9 ps at `scan_in[6]`, which the flow now prevents with 20 ps more hold margin at each chain's first register; run P8 ([runs/P8_full.rst](runs/P8_full.rst)) then passed sign-off but left the spread of the `clk` port registers at 34.3 ps at SS against the aim of 30 ps. Since P9 the ECO stage balances those registers on the routed database by swapping 21 clock buffers from LVT to SLVT, which moves no wire: the spread is now 23.6 ps at SS, 23.6 at TT and 24.1 at FF.
 
 ## Targets and measured results
