@@ -159,15 +159,15 @@ set ranked [arrivals]
 if {[llength $ranked] < 2} {
   utl::error FLW 81 "fewer than two clk port registers have a clock arrival at $corner"
 }
-utl::info FLW 82 "clk port-register spread at $corner before: [spread_line $ranked]"
-
 if {$step eq "report"} {
+  utl::info FLW 82 "clk port-register spread at $corner: [spread_line $ranked]"
   utl::info FLW 83 "worst setup [worst_ps max] ps, worst hold [worst_ps min] ps at $corner"
   exit
 }
 if {$step ne "balance"} {
   utl::error FLW 84 "ECO_CLOCK_STEP is $step, not balance or report"
 }
+utl::info FLW 82 "clk port-register spread at $corner before: [spread_line $ranked]"
 utl::info FLW 83 "worst setup [worst_ps max] ps, worst hold [worst_ps min] ps at $corner before"
 
 # Below each clock driver, the port registers that it clocks

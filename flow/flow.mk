@@ -47,11 +47,12 @@ flow-final:
 # swaps against the flow's extracted parasitics, which change no wire: first
 # the clk port registers' clock balance at SS in a session of its own
 # (flow/eco_clock.tcl), reported at TT and FF in one session each, then the
-# setup, hold and slew swaps (flow/eco_vt.tcl), then the flow's final report
-# and GDS. Each part runs under a time limit.
+# setup, hold and slew swaps (flow/eco_vt.tcl), each step a session at one
+# corner (flow/eco_vt.sh), then the flow's final report and GDS. Each
+# session runs under a time limit.
 FLOW_ECO_RESULTS = $(abspath $(FLOW_WORK))/results/asap7/laiwu_gemv/eco
 FLOW_ECO_LOGS = $(abspath $(FLOW_WORK))/logs/asap7/laiwu_gemv/eco
-FLOW_ECO_MINUTES = 40
+FLOW_ECO_MINUTES = 20
 
 flow-eco:
 	mkdir -p $(FLOW_ECO_RESULTS)
@@ -77,10 +78,11 @@ flow-eco:
 			{ echo "FAIL  the clock report at $$corner stopped (log $(FLOW_ECO_LOGS)/6_0_clock_$$corner.log)"; exit 1; }; \
 		grep FLW-008 $(FLOW_ECO_LOGS)/6_0_clock_$$corner.log; \
 	done
-	timeout -k 1m $(FLOW_ECO_MINUTES)m $(FLOW_MAKE) FLOW_VARIANT=eco run \
-		RUN_SCRIPT=$(FLOW_ROOT)/flow/eco_vt.tcl RUN_LOG_NAME_STEM=6_0_eco || \
-		{ echo "FAIL  the ECO stopped or passed $(FLOW_ECO_MINUTES) minutes (log $(FLOW_ECO_LOGS)/6_0_eco.log)"; exit 1; }
-	grep -q "^After the ECO" $(FLOW_ECO_LOGS)/6_0_eco.log || { echo "FAIL  the ECO log has no figures after the ECO"; exit 1; }
+	@echo "threshold-voltage swaps, logs $(FLOW_ECO_LOGS)/6_0_eco_*.log"
+	@cd $(FLOW_ROOT) && SLOW_LIBS="$(FLOW_SLOW_LIBS)" FAST_LIBS="$(FLOW_FAST_LIBS)" TYPICAL_LIBS="$(FLOW_TYPICAL_LIBS)" \
+		FUNC_SDC=$(FLOW_ROOT)/constraints/laiwu_gemv_func.sdc \
+		flow/eco_vt.sh $(FLOW_ECO_RESULTS)/6_1_fill.odb $(FLOW_ECO_RESULTS)/6_base.spef $(FLOW_ECO_LOGS) $(FLOW_ECO_MINUTES)
+	grep -q "^After the ECO at slow" $(FLOW_ECO_LOGS)/6_0_eco_report_slow.log || { echo "FAIL  the ECO's report has no figures at SS"; exit 1; }
 	timeout -k 1m $(FLOW_ECO_MINUTES)m $(FLOW_MAKE) FLOW_VARIANT=eco do-6_final.sdc do-6_report do-gds || \
 		{ echo "FAIL  the ECO's final report or GDS stopped or passed $(FLOW_ECO_MINUTES) minutes"; exit 1; }
 	test -s $(FLOW_ECO_RESULTS)/6_final.gds

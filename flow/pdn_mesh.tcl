@@ -31,6 +31,41 @@ add_pdn_connect -grid sram -layers {M5 M8} -max_rows 2 -cut_pitch {0.078 0.078}
 # The straps end at the core's edges, not at their last via
 pdngen -skip_trim
 
+# pdngen keeps a new strap clear of the first pass's straps of the other
+# supply by more than the 1.1 um gap, so the VSS strap next to the first
+# pass's last VDD strap, over the accumulator's west edge, is not made.
+# Every strap position of the 5 um pattern that has no strap gets one here,
+# with the extent of its neighbours, and the mesh pass below gives it vias.
+set block [ord::get_db_block]
+set m9 [[ord::get_db] getTech]
+set m9 [$m9 findLayer M9]
+foreach {name offset} {VDD 1.0 VSS 3.5} {
+  set net [$block findNet $name]
+  set present {}
+  set wire ""
+  foreach sw [$net getSWires] {
+    foreach box [$sw getWires] {
+      if {![$box isVia] && [$box getTechLayer] eq $m9 && [$box getDY] > 10 * [$box getDX]} {
+        lappend present [expr {([$box xMin] + [$box xMax]) / 2}]
+        set ylo [$box yMin]
+        set yhi [$box yMax]
+        set wire $sw
+      }
+    }
+  }
+  set dbu [$block getDbUnitsPerMicron]
+  set core [$block getCoreArea]
+  set half [expr {int(0.7 * $dbu)}]
+  for {set x [expr {[$core xMin] + int($offset * $dbu)}]} {$x + $half <= [$core xMax]} {incr x [expr {5 * $dbu}]} {
+    set found 0
+    foreach p $present { if {abs($p - $x) < $half} { set found 1 } }
+    if {!$found} {
+      odb::dbSBox_create $wire $m9 [expr {$x - $half}] $ylo [expr {$x + $half}] $yhi STRIPE
+      utl::info FLW 90 "$name M9 strap added at x = [expr {$x / double($dbu)}] um"
+    }
+  }
+}
+
 pdngen -reset
 define_pdn_grid -name mesh -existing
 add_pdn_connect -grid mesh -layers {M8 M9} -cut_pitch {0.114 0.114}
