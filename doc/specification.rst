@@ -823,7 +823,12 @@ this block's own share of the chip's drop.
      - Grid (each rail)
    * - M9
      - 1.4 um straps every 5 um across the whole core, macros included,
-       VDD at x = 2.08 + 5k um and VSS 2.5 um east of it, 1.1 um gaps
+       VDD at x = 2.08 + 5k um and VSS 2.5 um east of it, 1.1 um gaps.
+       pdngen's second pass leaves out a strap beside a strap of the other
+       supply from its first pass, so
+       ``flow/pdn_mesh.tcl`` adds each strap of this pattern that is
+       missing (``VSS`` at x = 354.58 um, over the accumulator's west
+       edge) before the last pass gives it vias
    * - M8
      - 0.3 um straps every 1.62 um on rails of their own supply, across the
        whole core
@@ -1049,14 +1054,21 @@ delays: the nearest L buffer above the latest port register goes to SL, unless
 a port register below that buffer comes within 12 ps of the earliest, in which
 case the next buffer up is taken, until the spread is within 24 ps. The spread
 and the worst setup and hold are then reported at FF and at TT, in one session
-each. ``flow/eco_vt.tcl`` follows. Cells on setup paths under 2 ps at SS go
-one flavour faster, and cells on hold paths under 2 ps at FF one flavour
-slower where setup keeps 20 ps (8 ps in a second pass that may also take the
-launch flop). Drivers of slew misses go to SL. This step leaves clock-tree
-cells and clock gates as they are. It reads the flow's SPEF for both corners
-and the committed SDC with ``scan_en`` held, as sign-off does, but loads SS
-and FF in one session, and there it reads hold at FF a few ps worse than
-sign-off: on run P8's final database -0.9 ps against sign-off's +2.5 ps.
+each. ``flow/eco_vt.tcl`` follows, also one corner a session
+(``flow/eco_vt.sh`` runs the sessions in turn). At SS, cells on setup paths
+under 2 ps go one flavour faster and drivers of slew misses go to SL. Then,
+round by round, a session at FF lists the cells on hold paths under 2 ps,
+and a session at SS takes each one flavour slower where its worst setup path
+keeps 20 ps (8 ps in a second phase that may also take the launch flop),
+until no hold path is under 2 ps or a round swaps nothing. Last come the
+figures at SS, FF and TT. This step leaves clock-tree cells and clock gates
+as they are, and reads the flow's SPEF and the committed SDC with
+``scan_en`` held, as sign-off does. Up to run P9 it loaded SS and FF in one
+session, and there it read hold at FF a few ps worse than sign-off (on run
+P9's database -0.3 ps after the ECO against sign-off's +2.5 ps) and slowed
+49 cells for hold. On the same database, in one-corner sessions, it finds 3
+hold endpoints under 2 ps at FF instead of 51, mends them with 3 launch
+flops, and reads +2.5 ps at FF afterwards.
 
 Sizes and margins
 =================
