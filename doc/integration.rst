@@ -5,28 +5,28 @@ laiwu-gemv integration notes
 ``laiwu_gemv`` goes to the top level as one flat hard block, a strip of
 372.06 x 86.40 um that sits between the HBM controller's data path on its
 north edge and the vector normalization unit on its south edge. The chip
-carries 1,024 copies. The block holds ten SRAM macros and, in run P9, 70,338
+carries 1,024 copies. The block holds ten SRAM macros and, in run P10, 70,338
 placed cells, and it runs at 1.2 GHz on ``clk`` with a 200 MHz register port
 on ``reg_clk``. What the ports do is specified in the interface document, and
 the floorplan, clocking and power grid are derived in the specification,
 Floorplan and clocking.
 
-Run P9 is one uninterrupted ``make signoff`` from a clean clone of commit
-6f86c3a, and the views below are built from its final database. Its
+Run P10 is one uninterrupted ``make signoff`` from a clean clone of commit
+4877df6, and the views below are built from its final database. Its
 sign-off ended with::
 
     SIGNOFF PASS laiwu_gemv: 29 passed; not applicable: lock, frozen, antenna, rebuilt, levels
 
 The target passed with every one of the project's own checks, so nothing is
-open. Against run P8, P9 changes only the ECO stage, which now balances the
-clock of the ``clk`` port registers by swapping clock buffers from the L to
-the SL flavour before the threshold-voltage swaps. The outline, pins, macros,
-power grid, clock-tree structure and routes are those of P8, while clock
-arrival, port slack, power and the timing models moved. The clock tree is
-the one that replaced the tree of release 1.0 (run P6), in which every
-clock-gate clone drives its registers directly and the trunk delay buffers
-are gone. Every figure below names the run it comes from. The one check that
-was not repeated after run P4 is marked as P4's.
+open. Against run P9, P10 adds the M9 ``VSS`` strap at x = 354.58 um that
+P9's power grid lacked, and the ECO's threshold-voltage swaps now run one
+corner per session instead of loading SS and FF together. The outline, pins,
+macros, clock-tree structure and routes are those of P9, while some port
+slacks moved, and the timing models with them. The clock tree is the one that
+replaced the tree of release 1.0 (run P6), in which every clock-gate clone
+drives its registers directly and the trunk delay buffers are gone. Every
+figure below names the run it comes from. The one check that was not
+repeated after run P4 is marked as P4's.
 
 Outline and pins
 ================
@@ -51,10 +51,10 @@ and a pin's position is the centre of its shape. The flow places each field
 at fractions of the core's width or height, measured from its west or south
 edge, and spreads the pins evenly over it on the routing tracks. Every pin
 sits on the die edge, 0.024 um wide and 0.084 um deep on M4 and M5, and
-0.032 um wide and 0.070 um deep on M6 and M7. The spans were read from P9's
-final database with ``scripts/pin_map.tcl`` and are the same as in P4 to P8.
+0.032 um wide and 0.070 um deep on M6 and M7. The spans were read from P10's
+final database with ``scripts/pin_map.tcl`` and are the same as in P4 to P9.
 
-.. list-table:: Pins by interface (P9)
+.. list-table:: Pins by interface (P10)
    :header-rows: 1
    :widths: 14 8 10 12 26 30
 
@@ -141,7 +141,7 @@ Layers and routing over the block
 The block uses every metal layer, so the top level routes nothing across
 it. Signals that cross the strip must go around it.
 
-.. list-table:: Layer use (P9)
+.. list-table:: Layer use (P10)
    :header-rows: 1
    :widths: 12 64 24
 
@@ -238,7 +238,7 @@ for. It is taken over all clock pins of the clock, the SRAMs included
 (10,775 on ``clk`` and 137 on ``reg_clk``). The tree is the same in both
 modes, so the figures hold for ``func`` and ``shift`` alike.
 
-.. list-table:: Clock arrival (P9, ps)
+.. list-table:: Clock arrival (P10, ps)
    :header-rows: 1
    :widths: 12 10 20 26 32
 
@@ -306,7 +306,7 @@ block meets hold with it. Inputs are timed with a BUFx2_ASAP7_75t_L driver
 and outputs with a 5 fF load. Uncertainty is 25 ps for setup and 8 ps for
 hold.
 
-.. list-table:: Port slack in ``func`` mode (P9, sign-off, ps)
+.. list-table:: Port slack in ``func`` mode (P10, sign-off, ps)
    :header-rows: 1
    :widths: 22 8 10 12 12 36
 
@@ -319,8 +319,8 @@ hold.
    * - ``index_``
      - in
      - 330
-     - 30.5
-     - 5.4
+     - 40.9
+     - 3.2
      - ``index_tvalid`` to ``u_index_in.m_data[120]``
    * - ``index_tready``
      - out
@@ -332,7 +332,7 @@ hold.
      - in
      - 415
      - 45.1
-     - 7.7
+     - 5.5
      - ``act_tvalid`` to ``u_act_in.m_data[2]``
    * - ``act_tready``
      - out
@@ -343,8 +343,8 @@ hold.
    * - ``outlier_``
      - in
      - 415
-     - 26.3
-     - 6.6
+     - 35.6
+     - 4.1
      - ``outlier_tvalid`` to ``u_outlier_in.m_data[10]``
    * - ``outlier_tready``
      - out
@@ -355,14 +355,14 @@ hold.
    * - ``result_tready``
      - in
      - 375
-     - 8.1
-     - 11.3
+     - 25.0
+     - 7.1
      - to the enable of ``u_accum.u_entry0_gate.u_icg_split1``, a clone of
        the clock gate
    * - ``result_``
      - out
      - 375
-     - 243.9
+     - 243.8
      - 48.3
      - ``result_tvalid`` from ``u_accum``
    * - ``reg_``
@@ -399,12 +399,13 @@ slacks, but that was not repeated on any later run. The ``scan_in[7]`` and
 has a budget of 4 ns against the 10 ns clocks, and the least setup slack at a
 port is 5.46 ns at SS (``reg_addr[13]``, which is also the worst setup path of
 that mode). The port hold slacks in ``shift`` are those of ``func``, and
-the worst of them is the 5.4 ps of ``index_tdata[52]`` at FF.
+the worst of them is the 3.2 ps of ``index_tdata[52]`` at FF.
 
-The tightest input is ``result_tready``, which drives the enables of the clock
-gates of the accumulator's result queue and of their clones. Its 8.1 ps, and
-the 26.3 ps of ``outlier_tvalid``, mean the top level must keep to these
-budgets exactly.
+The tightest input for setup is ``result_tready``, which drives the enables
+of the clock gates of the accumulator's result queue and of their clones,
+with 25.0 ps at SS. The stream inputs have little hold margin at FF, from
+3.2 ps at ``index_tdata[52]`` to 7.1 ps at ``result_tready``, counted with no
+delay outside the block. The top level must keep to these budgets exactly.
 
 Resets
 ======
@@ -454,7 +455,7 @@ A tester changes ``scan_en`` only while both clocks are stopped, at least
 ``reg_clk`` and at least 833 ps after the last. The flow times ``scan_en``
 on that assumption, and the scan shift simulation asserts it.
 
-.. list-table:: Scan chains (P9)
+.. list-table:: Scan chains (P10)
    :header-rows: 1
    :widths: 12 30 14 16 28
 
@@ -484,19 +485,20 @@ flop, and a chain with an odd number of flops delivers its data inverted. No
 chain ends on a synchronizer's first stage. The lengths change with every
 placement, so a tester program must take them from the final netlist.
 ``scripts/scan_shift.sh`` shifted a flush and a random pattern through all
-eight chains of P9's routed netlist without an error.
+eight chains of P10's routed netlist without an error.
 
 Power
 =====
 
 The supply pins ``VDD`` and ``VSS`` are the block's vertical M9 straps, 1.4 um
-wide, one of each rail every 5 um and running the height of the core. In P9
-the 74 ``VDD`` straps run from x = 2.08 to 367.08 and the 73 ``VSS`` straps
-from x = 4.58 to 369.58, so the straps cover the whole core, the accumulator
-at the east end included. The ``VSS`` strap at x = 354.58, over the
-accumulator, is missing. Below M9 the grid has horizontal M8 straps,
-rails on M1 and M2, and M5 stripes over each SRAM down to its M4 supply
-pins.
+wide, one of each rail every 5 um and running the height of the core. In P10
+the 74 ``VDD`` straps run from x = 2.08 to 367.08 and the 74 ``VSS`` straps
+from x = 4.58 to 369.58, with none missing, so the straps cover the whole
+core, the accumulator at the east end included. The power-grid generator
+leaves out the ``VSS`` strap at x = 354.58, over the accumulator's west edge,
+so the flow adds it before the last pass that places the vias. Below M9 the
+grid has horizontal M8 straps, rails on M1 and M2, and M5 stripes over each
+SRAM down to its M4 supply pins.
 
 The top level feeds the block from the chip's bumps. Our IR analysis takes a
 bump grid of 50 um for each rail, with the ``VSS`` grid offset by 27.5 um in x
@@ -513,7 +515,7 @@ sign-off configuration.
    * - Rail
      - Bump centres (um)
      - Bumps
-     - On a strap (P9)
+     - On a strap (P10)
    * - ``VDD``
      - x = 12.08 + 50 n, y = 5.70 and 55.70
      - 16
@@ -527,7 +529,7 @@ The static IR drop inside the block must stay within 3% per rail. That is the
 block's own share, and the drop in the top-level grid and the package adds to
 it.
 
-.. list-table:: Static IR drop (P9, sign-off, TT, 0.7 V)
+.. list-table:: Static IR drop (P10, sign-off, TT, 0.7 V)
    :header-rows: 1
    :widths: 14 20 16 50
 
@@ -551,7 +553,7 @@ The activity comes from the testbench's sustained workload
 (``+test=workload``, 11.94 us). Sign-off analysed the typical corner only, so
 there is no figure for SS or FF.
 
-.. list-table:: Power in ``func`` mode (P9, sign-off, mW)
+.. list-table:: Power in ``func`` mode (P10, sign-off, mW)
    :header-rows: 1
    :widths: 40 20 40
 
@@ -642,7 +644,7 @@ cover the ``func`` mode. Setup and hold of every input include the block's
 5% OCV. Clock to output is the latest value at SS and TT and the earliest at
 FF, at the specification's 5 fF. On the other edge it is up to 63 ps off,
 and at 20 fF up to 5.7 ps optimistic (``build/handoff/port_timing.txt``, on
-run P9's database). Because the arcs already carry the block's OCV, the top
+run P10's database). Because the arcs already carry the block's OCV, the top
 level should not derate the block's instances again. ``rst_n`` and
 ``reg_rst_n`` have no arc, nor have ``scan_en`` and ``scan_mode`` (constant
 in ``func``) or the unread inputs. The models are estimates, since the SRAMs
@@ -657,13 +659,13 @@ same corner and fails beyond 1 ps.
 Open items
 ==========
 
-Nothing is open on run P9. Every sign-off item passes, and so does every aim
+Nothing is open on run P10. Every sign-off item passes, and so does every aim
 of our own for the clock tree. The spread of the ``clk`` port registers has
-met its aim of 30 ps since P9, at 23.6 ps at SS, 23.6 ps at TT and 24.1 ps at
-FF, because the ECO stage moves 21 clock buffers above the latest port
-registers from the L to the SL flavour on the routed database. Sign-off's own
-port check (furthest from the mean) passes at every corner with at least
-26 ps in hand.
+met its aim of 30 ps since P9, and in P10 it is 23.6 ps at SS, 23.6 ps at TT
+and 24.1 ps at FF, because the ECO stage moves 21 clock buffers above the
+latest port registers from the L to the SL flavour on the routed database.
+Sign-off's own port check (furthest from the mean) passes at every corner
+with at least 26 ps in hand.
 
 A few weaknesses remain that the top level has to allow for.
 
@@ -672,19 +674,15 @@ A few weaknesses remain that the top level has to allow for.
    :widths: 30 22 48
 
    * - Item
-     - P9
+     - P10
      - At the top level
-   * - setup margin of ``result_tready`` at SS
-     - 8.1 ps
-     - The path ends on the enables of the accumulator's clock-gate
-       clones. The top level must keep to the 375 ps budget exactly.
-   * - ``VSS`` strap on M9 at x = 354.58 um, over the accumulator
-     - missing, 73 ``VSS`` straps
-     - The LEF abstract has no ``VSS`` pin there, and no ``VSS`` bump of
-       our IR analysis lands on the accumulator. A top-level grid that
-       expects a ``VSS`` strap every 5 um must leave that one out.
+   * - hold margin of ``index_tdata[52]`` at FF, the thinnest at a port
+     - 3.2 ps
+     - The path runs from the pin into ``u_index_in.m_data[52]``. The top
+       level must hold the ``index_`` inputs for at least the budget's
+       minimum delay of 0 ps after the mean clock arrival.
    * - sign-off DRC coverage
      - 69 of the die's 342 windows of 10 um
-     - The kit's deck ran on a fifth of the block, as on every run, and the
-       router reported 0 violations. The chip-level DRC of the merged GDS
+     - The kit's deck ran on a fifth of the block, as on every run, and
+       passed there, and the router reported 0 violations. The chip-level DRC of the merged GDS
        has to cover the whole block.

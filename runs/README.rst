@@ -144,3 +144,15 @@ own file.
      - 10,048.4
      - +3.0 (into bank 7)
      - peak 81.2% on M4 above banks 3 and 4
+   * - `P10 <P10_full.rst>`_
+     - 4877df6, one ``make signoff`` from a clean clone (M9 strap added, ECO one corner a session)
+     - routed, ECO, GDS, whole sign-off run and hand-off views: SIGNOFF PASS, every project check passing
+     - +3.0 (after the ECO)
+     - 0
+     - +2.5
+     - 0
+     - 0 router violations; sign-off DRC and LVS pass
+     - 70,338 standard cells
+     - 10,048.4
+     - +3.0 (into bank 7)
+     - peak 81.2% on M4 above banks 3 and 4

@@ -2,21 +2,21 @@
 
 laiwu-gemv is a codebook-lookup GEMV engine with sparse outlier correction for an LLM decode accelerator. Weights arrive as 8-bit indices into a 256-entry codebook of four-element INT8 centroids. For every 64-column chunk the engine builds a table of all 4,096 subvector-centroid dot products (INT16, saturated), and twelve lookup lanes then fetch each row's 16 entries from eight table banks through an allocator and crossbar, merging requests for the same word. An outlier unit adds INT16 residual times activation for sparse triples, and row sums accumulate across chunks in saturating INT32. The block is hardened flat in ASAP7 at 1.2 GHz (833 ps) with ten SRAM macros.
 
-![Routed layout of run P9, M2 to M7](doc/figures/layout.png)
+![Routed layout of run P10, M2 to M7](doc/figures/layout.png)
 
-The routed block of run P9 (372.06 x 86.40 um), signal layers only: M2 blue, M3 red, M4 green, M5 yellow, M6 violet, M7 cyan. The SRAM macros are the dark blocks, crossed by the M5 supply stripes of their grids and by wires that pass over them: the codebook store in the west, the eight table banks in a row in the middle with the crossbar's wiring above them, and the accumulator at the east end. Drawn from the ECO's GDS by `scripts/gds_picture.py`.
+The routed block of run P10 (372.06 x 86.40 um), signal layers only: M2 blue, M3 red, M4 green, M5 yellow, M6 violet, M7 cyan. The SRAM macros are the dark blocks, crossed by the M5 supply stripes of their grids and by wires that pass over them: the codebook store in the west, the eight table banks in a row in the middle with the crossbar's wiring above them, and the accumulator at the east end. Drawn from the ECO's GDS by `scripts/gds_picture.py`.
 
-**Status: signed off on run P9 (commit 6f86c3a), with every target and every clock aim of the project met.** The RTL is frozen at commit 05f17ef, and the outline was set from it at the starting utilization of 46% (core 369.900 x 84.240 um, die 372.060 x 86.400 um, 32,146.0 um2). Run P9 ([runs/P9_full.rst](runs/P9_full.rst)) is one uninterrupted `make signoff` from a clean clone of commit 6f86c3a, with `make handoff` inside it. `signoff run` on its database gave `SIGNOFF PASS laiwu_gemv: 29 passed` with no pending sign-off item, the target exited with status 0 with every project check passing, and signoff/pending is empty. Commits after 6f86c3a change documents and signoff/pending only.
+**Status: signed off on run P10 (commit 4877df6), with every target and every clock aim of the project met.** The RTL is frozen at commit 05f17ef, and the outline was set from it at the starting utilization of 46% (core 369.900 x 84.240 um, die 372.060 x 86.400 um, 32,146.0 um2). Run P10 ([runs/P10_full.rst](runs/P10_full.rst)) is one uninterrupted `make signoff` from a clean clone of commit 4877df6, with `make handoff` inside it. `signoff run` on its database gave `SIGNOFF PASS laiwu_gemv: 29 passed` with no pending sign-off item, the target exited with status 0 with every project check passing, and signoff/pending is empty. Commits after 4877df6 change documents only.
 
-Still open, though no target depends on them (runs/P9_full.rst, What went unchecked): the M9 `VSS` strap at x = 354.58 um, over the accumulator's west edge, is missing (IR drop passes without it); the threshold-voltage part of the ECO loads SS and FF in one session and reads hold at FF a few ps worse than sign-off; sign-off's DRC runs on 69 of the die's 342 windows (three more draws with `--seed` also passed, overlapping, so fewer than 276 windows were checked); and the thinnest port margin, `result_tready` setup at SS, is 8.1 ps.
+Still open, though no target depends on them (runs/P10_full.rst, What went unchecked): sign-off's DRC runs on 69 of the die's 342 windows per draw (three more draws with `--seed` on P10 also passed; they overlap, so fewer than 276 windows were checked); no ECO step judges port margins, and the thinnest, input hold at FF of `index_tdata[52]`, is +3.2 ps; the port-register spread is balanced at SS only, and reported at TT and FF.
 
-Release 1.0 (commit 529710c, tag v1.0, run P6, doc/release.rst) had the clock tree that the builder makes from its own clusters. P9 has the tree of run T1 ([runs/T1_clock_tree.rst](runs/T1_clock_tree.rst)), in which every clock-gate clone drives its registers directly and the builder's trunk delay buffers are removed. It took the mean insertion at TT from 249.9 to 201.4 ps, which meets the aim of about 200 ps, and 3,644 cells out. Run P7 ([runs/P7_full.rst](runs/P7_full.rst)) first routed that tree and missed hold by 3.9 ps at `scan_in[6]`, which the flow now prevents with 20 ps more hold margin at each chain's first register; run P8 ([runs/P8_full.rst](runs/P8_full.rst)) then passed sign-off but left the spread of the `clk` port registers at 34.3 ps at SS against the aim of 30 ps. Since P9 the ECO stage balances those registers on the routed database by swapping 21 clock buffers from LVT to SLVT, which moves no wire: the spread is now 23.6 ps at SS, 23.6 at TT and 24.1 at FF.
+Release 1.0 (commit 529710c, tag v1.0, run P6, doc/release.rst) had the clock tree that the builder makes from its own clusters. P9 and P10 have the tree of run T1 ([runs/T1_clock_tree.rst](runs/T1_clock_tree.rst)), in which every clock-gate clone drives its registers directly and the builder's trunk delay buffers are removed. It took the mean insertion at TT from 249.9 to 201.4 ps, which meets the aim of about 200 ps, and 3,644 cells out. Run P7 ([runs/P7_full.rst](runs/P7_full.rst)) first routed that tree and missed hold by 3.9 ps at `scan_in[6]`, which the flow now prevents with 20 ps more hold margin at each chain's first register; run P8 ([runs/P8_full.rst](runs/P8_full.rst)) then passed sign-off but left the spread of the `clk` port registers at 34.3 ps at SS against the aim of 30 ps. Since P9 ([runs/P9_full.rst](runs/P9_full.rst)) the ECO stage balances those registers on the routed database by swapping 21 clock buffers from LVT to SLVT, which moves no wire: the spread is now 23.6 ps at SS, 23.6 at TT and 24.1 at FF. P10 adds the M9 `VSS` strap at x = 354.58 um that the grid had lacked since run P5, and runs the ECO's threshold swaps one corner a session, as sign-off times them: the two-corner session of P9 read hold at FF 2.8 ps worse than sign-off and slowed 46 cells that the one-corner view does not ask for.
 
 ## Targets and measured results
 
-Measured figures come from run P9 ([runs/P9_full.rst](runs/P9_full.rst)), on the ECO's database of commit 6f86c3a. Timing is sign-off's own (extracted parasitics, 5% OCV, both modes, SS, TT and FF). Figures that involve the SRAMs rest on their typical-only Liberty with a 10% derate, so they are estimates.
+Measured figures come from run P10 ([runs/P10_full.rst](runs/P10_full.rst)), on the ECO's database of commit 4877df6. Timing is sign-off's own (extracted parasitics, 5% OCV, both modes, SS, TT and FF). Figures that involve the SRAMs rest on their typical-only Liberty with a 10% derate, so they are estimates.
 
-| target (specification) | limit | measured (P9) | state |
+| target (specification) | limit | measured (P10) | state |
 |---|---|---|---|
 | Function, bit-exact against the model | testbench passes | 12 of 12 runs on RTL; all 12 on the synthesized and the routed netlist from four starts each (`gatesim`) | met |
 | Mutants | 26 of 30, 14 of 20 in control | 28 of 30, 19 of 20; the 3 survivors are proved unobservable outside their units (`make mutant-proofs`) | met |
@@ -27,14 +27,14 @@ Measured figures come from run P9 ([runs/P9_full.rst](runs/P9_full.rst)), on the
 | Lanes | 12 to 18 | 12 | met |
 | Setup at SS, 0.63 V, 100 C, 5% OCV, 25 ps uncertainty | 0 ps | +3.0 ps (`u_xbar.r1_valid[0]` into bank 7's address, an SRAM estimate), after the ECO's threshold swaps | met |
 | Hold at SS, TT and FF, 8 ps uncertainty | 0 ps | +2.5 ps at FF (inside lane 10), +2.5 at SS, +3.2 at TT | met |
-| Port budgets (index 330, act and outlier 415, result 375, register 2,750 ps) | met | all met; the thinnest are `result_tready` setup, +8.1 ps at SS, and `index_tdata[52]` hold, +5.4 ps at FF | met |
+| Port budgets (index 330, act and outlier 415, result 375, register 2,750 ps) | met | all met; the thinnest are `index_tdata[52]` hold, +3.2 ps at FF, and `result_tready` setup, +25.0 ps at SS | met |
 | Port-register offset from the mean (sign-off) | 41.65 ps | 13.5 ps at SS, 14.7 at TT, 15.5 at FF | met |
 | Clock-pin slew at TT | 60 ps | 41.6 ps | met |
 | Data slew and capacitance | Liberty limits | worst 310.2 ps against 320 ps at FF | met |
 | Clock aims: insertion at the registers, port-register spread, slew at every tree pin | about 200 ps at TT, 30 ps, 60 ps at TT | 201.4 ps mean at TT (271.4 at SS), spread 23.6 ps at SS, 23.6 at TT, 24.1 at FF, slew 53.6 ps | met |
-| SLVT share | at most 28% of cells | 14.3% (10,035 of 70,338) | met |
+| SLVT share | at most 28% of cells | 14.3% (10,041 of 70,338) | met |
 | Starting utilization | 46% | 45.99% | met |
-| Static IR drop per rail | at most 3% | VDD 1.85% (bank 1), VSS 2.10%, bumps every 50 um with 16 um pads | met |
+| Static IR drop per rail | at most 3% | VDD 1.85% (bank 1), VSS 2.10%, bumps every 50 um with 16 um pads, an M9 strap of each rail every 5 um | met |
 | DRC, LVS, antenna | clean | router 0 violations; sign-off DRC and LVS pass; ASAP7 has no antenna rules | met |
 | Scan shift through every chain | all chains | 8 of 8 chains shift a flush and a random pattern with a capture between, on the routed netlist, and the scan_en protocol holds (`scripts/scan_shift.sh`) | met |
 | Hand-off views | built and read back | GDS, LEF, Liberty SS/TT/FF, netlists, SPEF, SDC; Liberty within 1 ps of the block's port timing | met |
@@ -67,7 +67,7 @@ The test command, which CI runs (`.ci/run` installs what it uses and calls it):
 
 It runs `signoff run signoff/laiwu_gemv.toml --only lock,design,bench,mutants,coverage`, the reference model's unit tests, the four-state reset check (`scripts/fourstate.sh`), the lookup latency check on every bench run with its failing case (`make latency`, `make latency-case`), and beside them the flow from synthesis through global and detailed placement with its gate (unmatched constraints, unconstrained endpoints, illegal placement, open supplies, in both modes); then the floorplan and scan check and its failing case, and `signoff run --early` on the placed database. It takes about 18 minutes on this machine.
 
-`make signoff` rebuilds everything from a clean checkout: the flow to a routed GDS (`make place floorcheck`, `make flow-final`), the ECO stage (`make flow-eco`: threshold-voltage swaps on the routed database against extracted parasitics, which change no wire, first the clock balance of the `clk` port registers at SS in a session of its own and then setup, hold and slew swaps, then the final report and GDS as the flow variant eco), then, side by side, `signoff run signoff/laiwu_gemv.toml` with every check (`make signoff-run`) and the project's own checks: `make design-checks` (clock insertion, port-register spread and clock slew at every tree pin in both modes at SS, TT and FF, SLVT share and utilization), `make scan-shift` (a flush and a random pattern through all eight chains of the final netlist, with a capture between them and the scan_en protocol asserted) and `make scan-shift-cases` (its failing cases), `make routed-run` (the sustained workload on the final netlist against the chunk bound), `make fourstate`, `make xbar-report` (the crossbar's worst setup slack and peak congestion for the run record) and `make handoff`. It fails when any of them fails. On 8 threads the whole target took 2 h 04 min in run P9: 1 h 44 min for the flow and the ECO to GDS, 54 min of it in detailed routing (about 28 GB resident, so one at a time on this machine) and under 3 minutes in the clock balance, and 20 minutes for the checks. Run P6, with the older clock tree and 3,644 more cells, took 3 h 14 min, 2 h 07 min of it in detailed routing.
+`make signoff` rebuilds everything from a clean checkout: the flow to a routed GDS (`make place floorcheck`, `make flow-final`), the ECO stage (`make flow-eco`: threshold-voltage swaps on the routed database against extracted parasitics, which change no wire, first the clock balance of the `clk` port registers at SS in a session of its own and then setup, hold and slew swaps, one corner a session, then the final report and GDS as the flow variant eco), then, side by side, `signoff run signoff/laiwu_gemv.toml` with every check (`make signoff-run`) and the project's own checks: `make design-checks` (clock insertion, port-register spread and clock slew at every tree pin in both modes at SS, TT and FF, SLVT share and utilization), `make scan-shift` (a flush and a random pattern through all eight chains of the final netlist, with a capture between them and the scan_en protocol asserted) and `make scan-shift-cases` (its failing cases), `make routed-run` (the sustained workload on the final netlist against the chunk bound), `make fourstate`, `make xbar-report` (the crossbar's worst setup slack and peak congestion for the run record) and `make handoff`. It fails when any of them fails. On 8 threads the whole target took 2 h 09 min in run P10: 1 h 49 min for the flow and the ECO to GDS, 53 min of it in detailed routing (about 28 GB resident, so one at a time on this machine) and 16 min in the ECO stage, and 20 minutes for the checks. Run P6, with the older clock tree and 3,644 more cells, took 3 h 14 min, 2 h 07 min of it in detailed routing.
 
 `make handoff` builds the views for the top level into build/handoff/ from the final database: the GDS, a LEF abstract (pins where they are placed, signal layers obstructed, the M8 and M9 straps as supply pins), Liberty models of the functional mode at SS, TT and FF, the netlist with and without supplies, SPEF for each corner and an SDC for each mode. It reads each view back (the LEF with the kit's technology LEF, the Liberty in OpenSTA, the netlist against the LEF pins), compares the models' port timing with the block's own within 1 ps, and shows each check failing on a bad input from tests/cases/ (`make handoff-cases`).
 
