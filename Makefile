@@ -5,7 +5,7 @@ CONFIG := signoff/laiwu_gemv.toml
 FLOW_WORK ?= build/flow
 PLACED = $(FLOW_WORK)/results/asap7/laiwu_gemv/base/3_place.odb
 
-.PHONY: all ci functional refmodel fourstate latency latency-case mutant-proofs unit-area early signoff signoff-checks signoff-run design-checks scan-shift scan-shift-cases routed-run xbar-report model model-expect-fail clean
+.PHONY: all ci functional refmodel fourstate latency latency-case mutant-proofs unit-area early signoff signoff-checks signoff-run design-checks scan-shift scan-shift-cases strap-check strap-check-cases routed-run xbar-report model model-expect-fail clean
 
 all: ci
 
@@ -47,7 +47,7 @@ signoff:
 	$(MAKE) flow-eco
 	$(MAKE) -k -j 6 signoff-checks
 
-signoff-checks: signoff-run design-checks scan-shift scan-shift-cases routed-run fourstate xbar-report handoff
+signoff-checks: signoff-run design-checks scan-shift scan-shift-cases strap-check strap-check-cases routed-run fourstate xbar-report handoff
 
 signoff-run:
 	signoff run $(CONFIG) $(SIGNOFF_FLAGS) --out build/signoff/laiwu_gemv -j $(SIGNOFF_JOBS)
@@ -74,6 +74,28 @@ scan-shift-cases:
 			echo "FAIL  scan_shift.sh passed tests/cases/scan_shift_scan_en_$$timing.args"; exit 1; fi; \
 		grep '^scan_en: FAIL, change' $$log || exit 1; \
 		if grep '^chain .*FAIL' $$log; then exit 1; fi; \
+	done
+
+STRAP_DIR = build/strapcheck
+
+# Supply straps on M8 and M9 against the grid of the specification
+strap-check:
+	scripts/strap_check.sh $(FINAL)/6_final.odb $(STRAP_DIR)
+
+# The strap check must refuse a missing, short, misplaced or narrow strap,
+# and name it
+strap-check-cases:
+	mkdir -p $(STRAP_DIR)
+	for case in "strap_m9_vss_missing|missing: VSS M9 strap at x = 354.580 um" \
+		"strap_m8_short|short: VDD M8 strap at y = 42.930 um covers x = 1.080 to 360.980 um, core x = 1.080 to 370.980 um" \
+		"strap_m9_wrong_net|wrong net: VSS M9 strap at x = 102.080 um, in a VDD slot" \
+		"strap_m8_narrow|wrong width: VSS M8 strap at y = 3.240 um has pieces 0.200 um wide, 0.300 um expected"; do \
+		name=$${case%%|*}; line=$${case#*|}; \
+		if STRAP_CHECK_EDIT=tests/cases/$$name.tcl scripts/strap_check.sh $(FINAL)/6_final.odb $(STRAP_DIR)/$$name \
+			> $(STRAP_DIR)/$$name.log 2>&1; then \
+			echo "FAIL  strap_check.sh passed tests/cases/$$name.tcl"; exit 1; fi; \
+		grep -Fx "  $$line" $(STRAP_DIR)/$$name.log || { echo "FAIL  tests/cases/$$name.tcl: no line \"$$line\""; exit 1; }; \
+		grep '^STRAP CHECK FAIL' $(STRAP_DIR)/$$name.log; \
 	done
 
 # The crossbar's worst setup slack and peak congestion, for the run record

@@ -831,7 +831,7 @@ this block's own share of the chip's drop.
        edge) before the last pass gives it vias
    * - M8
      - 0.3 um straps every 1.62 um on rails of their own supply, across the
-       whole core
+       whole core, VDD at y = 2.43 + 1.62k um and VSS 0.81 um above it
    * - M5
      - over the SRAMs only: 0.216 um stripes every 2 um, with a via onto
        every M4 supply pin they cross
@@ -863,6 +863,16 @@ rails carries some 4 uA, below 0.5 mV with the rail between stacks. That
 is about 10 mV (1.4%) by hand. Sign-off's IR check, run on the routed
 database of run P4 with this grid in place of the first one, gave 13.1 mV
 (1.87%) on VDD, at bank 1, and 13.0 mV (1.86%) on VSS, at bank 3.
+
+Sign-off's grid and IR checks passed while the M9 ``VSS`` strap at
+x = 354.58 um was missing, so the project counts the straps itself.
+``make strap-check`` (``scripts/strap_check.tcl``) takes the core from the
+final database and the pattern from the table above, with strap positions
+as centres, and fails on a strap that is missing, extra, on the wrong
+supply, narrower or wider than the table, or short of the core's extent. In
+this outline that is 74 M9 straps of each rail, and 52 ``VDD`` and 51
+``VSS`` straps on M8.
+Via-stack pads, which are under 5 um long, are not counted as straps.
 
 The grid keeps clear of the crossbar's tracks. Over the rows it adds
 nothing on M5 to M7 but the stacks' pads, which are two cuts wide under each
