@@ -47,7 +47,7 @@ signoff:
 	$(MAKE) flow-eco
 	$(MAKE) -k -j 6 signoff-checks
 
-signoff-checks: signoff-run design-checks scan-shift scan-shift-cases strap-check strap-check-cases routed-run fourstate xbar-report handoff
+signoff-checks: signoff-run design-checks scan-shift scan-shift-cases strap-check strap-check-cases routed-run fourstate xbar-report handoff-power
 
 signoff-run:
 	signoff run $(CONFIG) $(SIGNOFF_FLAGS) --out build/signoff/laiwu_gemv -j $(SIGNOFF_JOBS)
