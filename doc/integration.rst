@@ -5,24 +5,23 @@ laiwu-gemv integration notes
 ``laiwu_gemv`` goes to the top level as one flat hard block, a strip of
 372.06 x 86.40 um that sits between the HBM controller's data path on its
 north edge and the vector normalization unit on its south edge. The chip
-carries 1,024 copies. The block holds ten SRAM macros and, in run P10, 70,338
+carries 1,024 copies. The block holds ten SRAM macros and, in run P11, 70,338
 placed cells, and it runs at 1.2 GHz on ``clk`` with a 200 MHz register port
 on ``reg_clk``. What the ports do is specified in the interface document, and
 the floorplan, clocking and power grid are derived in the specification,
 Floorplan and clocking.
 
-Run P10 is one uninterrupted ``make signoff`` from a clean clone of commit
-4877df6, and the views below are built from its final database. Its
-sign-off ended with::
+Release 1.1 is built from run P11, one uninterrupted ``make signoff`` from a
+clean clone of commit 3e96302 with the locked limits beside it, and the
+views below are built from its final database. Its sign-off ended with::
 
-    SIGNOFF PASS laiwu_gemv: 29 passed; not applicable: lock, frozen, antenna, rebuilt, levels
+    SIGNOFF PASS laiwu_gemv: 30 passed; not applicable: frozen, antenna, rebuilt, levels
 
 The target passed with every one of the project's own checks, so nothing is
-open. Against run P9, P10 adds the M9 ``VSS`` strap at x = 354.58 um that
-P9's power grid lacked, and the ECO's threshold-voltage swaps now run one
-corner per session instead of loading SS and FF together. The outline, pins,
-macros, clock-tree structure and routes are those of P9, while some port
-slacks moved, and the timing models with them. The clock tree is the one that
+open. P11 adds two checks of our own to run P10, the count of the supply
+straps and the power at every corner, and changes nothing in the flow. Its
+database repeats P10's: the same placement, clock tree and routes, the same
+router violations pass by pass, and the same sign-off figures. The clock tree is the one that
 replaced the tree of release 1.0 (run P6), in which every clock-gate clone
 drives its registers directly and the trunk delay buffers are gone. Every
 figure below names the run it comes from. The one check that was not
@@ -51,10 +50,10 @@ and a pin's position is the centre of its shape. The flow places each field
 at fractions of the core's width or height, measured from its west or south
 edge, and spreads the pins evenly over it on the routing tracks. Every pin
 sits on the die edge, 0.024 um wide and 0.084 um deep on M4 and M5, and
-0.032 um wide and 0.070 um deep on M6 and M7. The spans were read from P10's
-final database with ``scripts/pin_map.tcl`` and are the same as in P4 to P9.
+0.032 um wide and 0.070 um deep on M6 and M7. The spans were read from P11's
+final database with ``scripts/pin_map.tcl`` and are the same as in P4 to P10.
 
-.. list-table:: Pins by interface (P10)
+.. list-table:: Pins by interface (P11)
    :header-rows: 1
    :widths: 14 8 10 12 26 30
 
@@ -141,7 +140,7 @@ Layers and routing over the block
 The block uses every metal layer, so the top level routes nothing across
 it. Signals that cross the strip must go around it.
 
-.. list-table:: Layer use (P10)
+.. list-table:: Layer use (P11)
    :header-rows: 1
    :widths: 12 64 24
 
@@ -238,7 +237,7 @@ for. It is taken over all clock pins of the clock, the SRAMs included
 (10,775 on ``clk`` and 137 on ``reg_clk``). The tree is the same in both
 modes, so the figures hold for ``func`` and ``shift`` alike.
 
-.. list-table:: Clock arrival (P10, ps)
+.. list-table:: Clock arrival (P11, ps)
    :header-rows: 1
    :widths: 12 10 20 26 32
 
@@ -306,7 +305,7 @@ block meets hold with it. Inputs are timed with a BUFx2_ASAP7_75t_L driver
 and outputs with a 5 fF load. Uncertainty is 25 ps for setup and 8 ps for
 hold.
 
-.. list-table:: Port slack in ``func`` mode (P10, sign-off, ps)
+.. list-table:: Port slack in ``func`` mode (P11, sign-off, ps)
    :header-rows: 1
    :widths: 22 8 10 12 12 36
 
@@ -455,7 +454,7 @@ A tester changes ``scan_en`` only while both clocks are stopped, at least
 ``reg_clk`` and at least 833 ps after the last. The flow times ``scan_en``
 on that assumption, and the scan shift simulation asserts it.
 
-.. list-table:: Scan chains (P10)
+.. list-table:: Scan chains (P11)
    :header-rows: 1
    :widths: 12 30 14 16 28
 
@@ -485,16 +484,19 @@ flop, and a chain with an odd number of flops delivers its data inverted. No
 chain ends on a synchronizer's first stage. The lengths change with every
 placement, so a tester program must take them from the final netlist.
 ``scripts/scan_shift.sh`` shifted a flush and a random pattern through all
-eight chains of P10's routed netlist without an error.
+eight chains of P11's routed netlist without an error.
 
 Power
 =====
 
 The supply pins ``VDD`` and ``VSS`` are the block's vertical M9 straps, 1.4 um
-wide, one of each rail every 5 um and running the height of the core. In P10
+wide, one of each rail every 5 um and running the height of the core. In P11
 the 74 ``VDD`` straps run from x = 2.08 to 367.08 and the 74 ``VSS`` straps
-from x = 4.58 to 369.58, with none missing, so the straps cover the whole
-core, the accumulator at the east end included. The power-grid generator
+from x = 4.58 to 369.58, so the straps cover the whole core, the accumulator
+at the east end included. ``make strap-check`` counted them on P11's final
+database against the specification's pattern, with the 52 ``VDD`` and 51
+``VSS`` straps on M8, and found none missing, extra, short, narrow or on the
+wrong supply. The power-grid generator
 leaves out the ``VSS`` strap at x = 354.58, over the accumulator's west edge,
 so the flow adds it before the last pass that places the vias. Below M9 the
 grid has horizontal M8 straps, rails on M1 and M2, and M5 stripes over each
@@ -515,7 +517,7 @@ sign-off configuration.
    * - Rail
      - Bump centres (um)
      - Bumps
-     - On a strap (P10)
+     - On a strap (P11)
    * - ``VDD``
      - x = 12.08 + 50 n, y = 5.70 and 55.70
      - 16
@@ -529,7 +531,7 @@ The static IR drop inside the block must stay within 3% per rail. That is the
 block's own share, and the drop in the top-level grid and the package adds to
 it.
 
-.. list-table:: Static IR drop (P10, sign-off, TT, 0.7 V)
+.. list-table:: Static IR drop (P11, sign-off, TT, 0.7 V)
    :header-rows: 1
    :widths: 14 20 16 50
 
@@ -549,35 +551,87 @@ it.
 Sign-off fed ``VDD`` at 48 points (the 16 bumps on three straps each) and
 ``VSS`` at 42.
 
-The activity comes from the testbench's sustained workload
-(``+test=workload``, 11.94 us). Sign-off analysed the typical corner only, so
-there is no figure for SS or FF.
+Power comes from the testbench's sustained workload (``+test=workload``)
+run on the final netlist, from two analyses. Sign-off's power check is at
+TT only, over the whole run of 11.94 us, and its figure is the one that its
+IR check uses. The project's own ``make power-corners``
+(``scripts/power_corners.sh``) simulates the same workload on the same
+netlist, takes its activity from START to the last result beat (11.19 us,
+13,429 clock periods, without the reset and the codebook loading), and reads
+it at SS, TT and FF, one corner a session, with the hand-off SPEF of each
+corner. Both add the IR power of the specification's Memories table to each
+SRAM on top of its Liberty power. The SRAMs have a typical view only, which
+every corner reads, so the SRAM figures are estimates at every corner and
+the totals at SS and FF rest on them.
 
-.. list-table:: Power in ``func`` mode (P10, sign-off, mW)
+.. list-table:: Power in ``func`` mode (P11, mW)
    :header-rows: 1
-   :widths: 40 20 40
+   :widths: 28 16 14 14 14 14
 
    * - Group
-     - TT (0.7 V, 25 C)
+     - TT, sign-off
+     - SS, own
+     - TT, own
+     - FF, own
      - Note
    * - SRAM macros
      - 72.7
-     - estimate, typical-only macro views
+     - 72.6
+     - 72.8
+     - 73.1
+     - estimate, of which 38.0 added for IR
    * - clock network
      - 6.6
+     - 5.4
+     - 6.6
+     - 8.8
      -
    * - registers
      - 8.1
+     - 7.2
+     - 8.4
+     - 10.8
      -
    * - logic
      - 7.6
+     - 7.2
+     - 8.0
+     - 10.4
      -
    * - total
      - 95.1
-     - of which 1.45 mW leakage
+     - 92.3
+     - 95.7
+     - 103.1
+     -
+   * - of which leakage
+     - 1.45
+     - 2.42
+     - 1.45
+     - 1.39
+     -
+   * - supply
+     - 0.70 V
+     - 0.63 V
+     - 0.70 V
+     - 0.77 V
+     -
 
-At TT the block draws about 136 mA on each rail, which is about 8.5 mA for
-each of the 16 ``VDD`` bumps and 9.7 mA for each of the 14 ``VSS`` bumps.
+The own TT figure lies 0.6 mW above sign-off's. Run once by hand over the
+whole workload, as sign-off's is, on P10's database (which P11 repeats), the
+script gave 94.9 mW, so the window, which leaves out the reset and the
+codebook loading, adds about 0.8 mW. The remaining 0.15 mW is about the
+input power of the loads on the SRAM read data, which the script leaves
+out: the timer cannot carry activity through the macros' clocked arcs, so
+the script adds those nets' switching power from their toggle counts. The
+two simulations also start from different random states. We did not trace
+the difference further.
+
+The supply current is largest at SS, 146.6 mA on each rail, because the SRAMs'
+fixed power is drawn at the lowest supply. The top level should plan its
+bumps on 9.2 mA for each of the 16 ``VDD`` bumps and 10.5 mA for each of the
+14 ``VSS`` bumps over the block. These are the project's figures, and they
+rest on the typical SRAM view.
 
 SRAM models
 ===========
@@ -597,7 +651,9 @@ Hand-off views
 ==============
 
 ``make handoff`` builds the views from the final database into
-``build/handoff/``.
+``build/handoff/``. ``make handoff-power``, which ``make signoff`` runs,
+builds them and then writes the power at SS, TT and FF into
+``build/power/power_corners.txt`` from the hand-off SPEF (Power).
 
 .. list-table::
    :header-rows: 1
@@ -644,7 +700,7 @@ cover the ``func`` mode. Setup and hold of every input include the block's
 5% OCV. Clock to output is the latest value at SS and TT and the earliest at
 FF, at the specification's 5 fF. On the other edge it is up to 63 ps off,
 and at 20 fF up to 5.7 ps optimistic (``build/handoff/port_timing.txt``, on
-run P10's database). Because the arcs already carry the block's OCV, the top
+run P11's database). Because the arcs already carry the block's OCV, the top
 level should not derate the block's instances again. ``rst_n`` and
 ``reg_rst_n`` have no arc, nor have ``scan_en`` and ``scan_mode`` (constant
 in ``func``) or the unread inputs. The models are estimates, since the SRAMs
@@ -659,9 +715,9 @@ same corner and fails beyond 1 ps.
 Open items
 ==========
 
-Nothing is open on run P10. Every sign-off item passes, and so does every aim
+Nothing is open on run P11. Every sign-off item passes, and so does every aim
 of our own for the clock tree. The spread of the ``clk`` port registers has
-met its aim of 30 ps since P9, and in P10 it is 23.6 ps at SS, 23.6 ps at TT
+met its aim of 30 ps since P9, and in P11 it is 23.6 ps at SS, 23.6 ps at TT
 and 24.1 ps at FF, because the ECO stage moves 21 clock buffers above the
 latest port registers from the L to the SL flavour on the routed database.
 Sign-off's own port check (furthest from the mean) passes at every corner
@@ -674,7 +730,7 @@ A few weaknesses remain that the top level has to allow for.
    :widths: 30 22 48
 
    * - Item
-     - P10
+     - P11
      - At the top level
    * - hold margin of ``index_tdata[52]`` at FF, the thinnest at a port
      - 3.2 ps

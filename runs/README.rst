@@ -156,3 +156,15 @@ own file.
      - 10,048.4
      - +3.0 (into bank 7)
      - peak 81.2% on M4 above banks 3 and 4
+   * - `P11 <P11_release.rst>`_
+     - 3e96302, one ``make signoff`` from a clean clone, release 1.1 (strap check and power at three corners added)
+     - routed, ECO, GDS, whole sign-off run and hand-off views: SIGNOFF PASS, every project check passing
+     - +3.0 (after the ECO)
+     - 0
+     - +2.5
+     - 0
+     - 0 router violations; sign-off DRC and LVS pass
+     - 70,338 standard cells
+     - 10,048.4
+     - +3.0 (into bank 7)
+     - peak 81.2% on M4 above banks 3 and 4
