@@ -6,6 +6,9 @@
 // Each applied product or release becomes an operation that fetches a[col]
 // in two cycles, forms two partial products and adds both into the row sum, so
 // rows leave in order at up to one a cycle.
+// A list belongs to the outlier stream, not to a job: the discard of a list's
+// rest after a range triple (mode and low_done_q) runs with or without a job
+// and is cleared only by a core reset or by the list's TLAST beat.
 module laiwu_outlier (
   input  wire        clk,
   input  wire        reset,
@@ -84,7 +87,7 @@ module laiwu_outlier (
   wire beat_on = beat_valid && job_active;
   wire list_step = (mode_q == MODE_LIST) && row_open && beat_on;
   wire flush_step = (mode_q == MODE_FLUSH) && row_open;
-  wire discard_step = (mode_q == MODE_DISCARD) && beat_on;
+  wire discard_step = (mode_q == MODE_DISCARD) && beat_valid;
 
   wire release_by0 = list_step && live0 && after0;
   wire apply0 = list_step && live0 && same0;
@@ -104,10 +107,9 @@ module laiwu_outlier (
 
   // mode
   always @(posedge clk) begin
-    if (reset || job_start) begin
+    if (reset) begin
       mode_q <= MODE_LIST;
       low_done_q <= 1'b0;
-      row_started_q <= 1'b0;
     end else begin
       case (mode_q)
         MODE_LIST: begin
@@ -133,11 +135,17 @@ module laiwu_outlier (
       end else if (hold_high) begin
         low_done_q <= 1'b1;
       end
-      if (row_release) begin
-        row_started_q <= 1'b0;
-      end else if (operation) begin
-        row_started_q <= 1'b1;
-      end
+    end
+  end
+
+  // row state, which belongs to the job
+  always @(posedge clk) begin
+    if (reset || job_start) begin
+      row_started_q <= 1'b0;
+    end else if (row_release) begin
+      row_started_q <= 1'b0;
+    end else if (operation) begin
+      row_started_q <= 1'b1;
     end
   end
 
