@@ -81,8 +81,8 @@ parasitics, SS for setup), on the ECO's routed database.
      - ``+test=reset_core`` (lanes stalled by back-pressure, then a full
        job) and ``+test=reset_reg``, both reading the counters and STATUS
        after a reset of one side alone. Later also on the netlists.
-     - Run and passing on the RTL. Fault ``dr4_gate_reset``. Netlist runs not
-       yet made.
+     - Run and passing on the RTL and on the synthesized and routed
+       netlists (run P11). Fault ``dr4_gate_reset``.
    * - DR-5
      - A codebook load into the slot in use arrives between activation
        vectors. Writing it mixes old and new centroids in later rebuilds,
@@ -189,7 +189,8 @@ parasitics, SS for setup), on the ECO's routed database.
        ``stage1``), and later sign-off's crossings check on the routed
        netlist. The reset runs check the release order but cannot show
        metastability.
-     - Structure in place. Crossings check not yet run.
+     - Structure in place. Sign-off's crossings check passed on the routed
+       block (run P11).
    * - R2-3
      - Status disagrees with the engine after a reset of one side. After
        ``reg_rst_n`` alone the register side reads idle while the core runs,

@@ -11,7 +11,7 @@ document gives everything that can be seen at the ports and registers. The
 specification explains how the block produces it.
 
 A job has R rows (1 to 1024) and K chunks (1 to 65,535) of 64 columns. The
-block is built with the parameter LANES, allowed from 12 to 18 and set to 12
+block is built with the parameter LANES, allowed from 12 to 17 and set to 12
 in the frozen RTL, which the LANES register reports.
 
 Ports
@@ -335,8 +335,9 @@ TLAST
    * - codebook
      - beat 127 of a load
      - Sets CB_TLAST. The beat counter returns to 0 after any TLAST, and
-       words completed before it stay written. A partly assembled word is
-       discarded. Without TLAST the counter wraps from 127 to 0.
+       words completed up to and including the TLAST beat stay written. A
+       partly assembled word is discarded. Without TLAST the counter wraps
+       from 127 to 0.
    * - outlier
      - the last beat of each chunk's list
      - Not checked, because TLAST alone ends a list. An early TLAST leaves the
@@ -408,8 +409,8 @@ writes.
      - CHUNK_CYCLES
      - read only
      - 0
-     - longest chunk of the running or last job, in clk cycles, saturating
-       at 2^32-1
+     - longest completed chunk of the running or last job, in clk cycles,
+       saturating at 2^32-1
    * - 0x24
      - CHUNKS_DONE
      - read only
@@ -453,10 +454,12 @@ STATUS
 
 DONE, CHUNK_CYCLES, CHUNKS_DONE and the core's error events come from status
 messages that the core sends when they change. A value read can lag the core by
-one handshake and one message, up to about 50 ns (ten reg_clk cycles). When
-BUSY reads 0 after a job, that job's final CHUNK_CYCLES, CHUNKS_DONE and error
-events are in place, because they come in the message that clears BUSY or in an
-earlier one. The core clears CHUNK_CYCLES and CHUNKS_DONE when it takes START.
+one handshake and one message, up to about 50 ns (ten reg_clk cycles). While
+both resets are high either clock may stop. Status messages then wait, and
+the lag counts cycles of running clocks. When BUSY reads 0 after a job, that
+job's final CHUNK_CYCLES, CHUNKS_DONE and error events are in place, because
+they come in the message that clears BUSY or in an earlier one. The core
+clears CHUNK_CYCLES and CHUNKS_DONE when it takes START.
 
 The chunk lengths behind CHUNK_CYCLES are counted as given in the
 specification, Chunk cycles. In short, chunk 0 is counted from the cycle in
@@ -620,7 +623,9 @@ A job runs as follows.
 2. Read STATUS until BUSY is 0.
 3. Write ROWS, CHUNKS and SLOT, then write 1 to CONTROL.
 4. Send R x K index rows, K activation vectors and K outlier lists. They may
-   be sent before the START, up to the two beats of each port register.
+   be sent before the START, up to the two beats of each port register. Send
+   the three streams side by side, none waiting for transfers on another,
+   because index rows wait for their chunk's table and outlier list.
 5. Take ``ceil(R/4)`` result beats. BUSY falls and DONE rises after the last
    one.
 
@@ -754,10 +759,12 @@ may be lost. Events that occur in the core while the register side is in reset
 arrive with the first status after it.
 
 A core reset aborts a running job. The codebook and accumulator memories keep
-their contents, a codebook load in progress is lost, and the next job's chunk 0
-overwrites the old sums. After it, STATUS reads BUSY = 0 and DONE = 0, and
-CHUNK_CYCLES and CHUNKS_DONE read 0, once STALE has cleared. Until then they
-keep the values they had before the reset.
+their contents, a codebook load in progress stops (its written words stay,
+the partly assembled word is discarded, and the next codebook beat is beat 0
+of a load), and the next job's chunk 0 overwrites the old sums. After it,
+STATUS reads BUSY = 0 and DONE = 0, and CHUNK_CYCLES and CHUNKS_DONE read 0,
+once STALE has cleared. Until then they keep the values they had before the
+reset.
 
 A register reset lets a running job continue. After it, STATUS reads STALE and
 BUSY until the core re-sends its status, and the message then shows whether

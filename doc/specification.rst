@@ -508,6 +508,9 @@ and status comes back through a request and acknowledge handshake.
      - 1
      - both at 10 ns (100 MHz)
 
+The function is specified at the periods of ``func`` only. Other periods,
+such as both clocks at 10 ns with ``scan_en`` low, are not supported.
+
 Timing is signed off at SS (0.63 V, 100 C) with 5% OCV, and hold also at FF.
 Uncertainty is 25 ps for setup and 8 ps for hold in both modes.
 
@@ -696,8 +699,10 @@ Reset of one domain alone
 stream readies go low. The register side shows CORE_RESET while it sees the
 reset, then STALE and BUSY until the core's first status. If the register
 side saw BUSY and not STALE when it saw the reset, it sets JOB_ABORTED. The
-codebook and accumulator SRAM contents are kept. A codebook load in progress is
-lost, and the next job's chunk 0 overwrites the old sums.
+codebook and accumulator SRAM contents are kept. A codebook load in progress
+stops: its written words stay, the partly assembled word is discarded, and the
+next codebook beat is beat 0 of a load. The next job's chunk 0 overwrites the
+old sums.
 
 ``reg_rst_n`` alone sets the registers to their reset values and clears ERROR.
 A running job continues. The register side shows STALE and BUSY until the core
@@ -1215,9 +1220,10 @@ Chunk bound
 -----------
 
 The requirement is at most 600 + 44,800/LANES cycles for a 1,024-row by
-64-column chunk with uniformly random indices and 1% outliers, rebuild
-included. A chunk spends about 520 cycles on the rebuild, then the lookups,
-and a short tail through completion, outliers and the accumulator. The eight
+64-column chunk with uniformly random indices and 1% outliers (each weight an
+outlier with probability 0.01, about 655 triples a chunk), rebuild included.
+A chunk spends about 520 cycles on the rebuild, then the lookups, and a short
+tail through completion, outliers and the accumulator. The eight
 banks give at most eight reads a cycle, so the 16,384 lookups of a chunk need
 at least 2,048 cycles at any lane count, less what merging saves, which is
 little for random indices (50 to 80 merged lookups a chunk). With more lanes
@@ -1320,9 +1326,9 @@ outliers and accumulation), which moved the 12-lane figure from 3,343 to
 At 12 lanes, the frozen lane count, the RTL's longest chunk leaves 1,021
 cycles (24%). At 16 lanes the reference model's worst chunk leaves 349 cycles
 (10%) and the RTL's 313 (9%). At 18 lanes the longer run leaves only 41 cycles
-(1.3%), so 18 lanes would have almost no margin. The figure that counts is the
-one that the sustained testbench run reads from CHUNK_CYCLES on the routed
-netlist.
+(1.3%), and the RTL misses the bound at 18 lanes, so LANES stops at 17. The
+figure that counts is the one that the sustained testbench run reads from
+CHUNK_CYCLES on the routed netlist.
 
 Cells and area
 --------------
@@ -1356,7 +1362,7 @@ um2 for the banks, 1,556.1 um2 for the codebook store and 1,404.5 um2 for the
 accumulator. The core comes to (8,000 + 5,769) / 0.46 = 29,900 um2, which at
 the accumulator's 84 um is a width of about 355 um.
 
-LANES is the sizing parameter, allowed from 12 to 18. Cells are counted at the
+LANES is the sizing parameter, allowed from 12 to 17. Cells are counted at the
 first synthesis, and LANES is then set once, to the value whose final placed
 count, with scan, repair, hold and clock cells, comes nearest 50,000. As a
 guide, a lane and its share of the crossbar come to about 2,000 cells on the
