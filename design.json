@@ -73,8 +73,8 @@
    "+test=reset_reg",
    "+test=reset_both",
    "+test=model_case",
-   "+test=random +seed=1",
-   "+test=random +seed=2"
+   "+test=random +seed=1 +rounds=2",
+   "+test=outlier_tail"
   ]
  },
  "spec": "doc/specification.rst",

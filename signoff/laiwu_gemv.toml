@@ -198,3 +198,7 @@ fails = "bench"
 [[fault]]
 patch = "tests/faults/dr4_gate_reset.patch"
 fails = "bench"
+
+[[fault]]
+patch = "tests/faults/o1_outlier_tail.patch"
+fails = "bench"

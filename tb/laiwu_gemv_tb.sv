@@ -131,6 +131,7 @@ module laiwu_gemv_tb;
   // run settings
   string test_name = "workload";
   int unsigned seed = 1;
+  int rounds = 1;
   real period_ns = 0.833;
   real reg_phase_ns = 1.371;
   real watchdog_ns = 200000.0;
@@ -145,6 +146,16 @@ module laiwu_gemv_tb;
     state = state ^ (state >> 7);
     state = state ^ (state << 17);
     return state[63:32] ^ state[31:0];
+  endfunction
+
+  // Both generators start from the seed and the test's name.
+  function automatic void seed_generators(int unsigned value);
+    data_state = 64'h9E3779B97F4A7C15 ^ (64'(value) * 64'h2545F4914F6CDD1D);
+    stall_state = 64'hD1B54A32D192ED03 ^ (64'(value) * 64'h9E3779B97F4A7C15);
+    for (int n = 0; n < test_name.len(); n++) begin
+      data_state = data_state ^ (64'(test_name[n]) << (8 * (n % 8)));
+      void'(next_random(data_state));
+    end
   endfunction
 
   function automatic int unsigned random_data();
@@ -662,6 +673,7 @@ module laiwu_gemv_tb;
       int beat_in_vector;
       int position;
       int max_row;
+      bit all_released;
       int value;
       int column;
       int row;
@@ -722,6 +734,7 @@ module laiwu_gemv_tb;
 
         // outlier triples up to the chunk's TLAST beat
         max_row = -1;
+        all_released = 1'b0;
         do begin
           if (position >= job.outlier_beats.size()) begin
             fail("bench: outlier list ends before the last chunk");
@@ -736,8 +749,10 @@ module laiwu_gemv_tb;
             row = int'(triple[9:0]);
             if (value == 0)
               continue;
-            if (row >= job.rows) begin
+            // A row of R or more releases every row, so the rest of the list is out of range too.
+            if (all_released || row >= job.rows) begin
               job.error_bits |= 1 << ERR_OUTLIER_RANGE;
+              all_released = 1'b1;
               continue;
             end
             if (row < max_row) begin
@@ -1895,6 +1910,151 @@ module laiwu_gemv_tb;
       run_job(random_job(20, 1, 0, 10));
     endtask
 
+    // +test=outlier_tail
+    function logic [64:0] outlier_beat(logic [31:0] low, logic [31:0] high, bit last = 1'b0);
+      return {last, high, low};
+    endfunction
+
+    function Job four_row_job();
+      Job job;
+      job = new_job(4, 1, 0);
+      add_index_rows(job, ROWS_UNIFORM);
+      add_random_vectors(job);
+      return job;
+    endfunction
+
+    // row 9 in beat 0 releases every row, and two more beats follow up to TLAST
+    function Job range_job();
+      Job job;
+      job = four_row_job();
+      job.outlier_beats.push_back(outlier_beat(make_triple(100, 1, 0), make_triple(200, 2, 9)));
+      job.outlier_beats.push_back(outlier_beat(make_triple(300, 3, 1), make_triple(400, 4, 2)));
+      job.outlier_beats.push_back(outlier_beat(make_triple(500, 5, 3), 32'h0, 1'b1));
+      compute_expected(job);
+      if (job.error_bits != (1 << ERR_OUTLIER_RANGE))
+        fail($sformatf("bench: range job expects ERROR 0x%03x", job.error_bits));
+      return job;
+    endfunction
+
+    function Job second_job();
+      Job job;
+      job = four_row_job();
+      job.outlier_beats.push_back(outlier_beat(make_triple(1000, 10, 0), make_triple(2000, 20, 1)));
+      job.outlier_beats.push_back(outlier_beat(make_triple(3000, 30, 2), make_triple(4000, 40, 3), 1'b1));
+      compute_expected(job);
+      return job;
+    endfunction
+
+    function Job third_job();
+      Job job;
+      job = four_row_job();
+      job.outlier_beats.push_back(outlier_beat(empty_triple(1'b1), make_triple(-700, 0, 0)));
+      job.outlier_beats.push_back(outlier_beat(make_triple(2500, 62, 2), make_triple(-3500, 63, 3), 1'b1));
+      compute_expected(job);
+      return job;
+    endfunction
+
+    // Waits for every beat of a list up to its TLAST, which the engine drops
+    // whether or not a job runs.
+    task wait_list_taken(Job job, input int max_cycles = 400);
+      int waited;
+      waited = 0;
+      while (outlier_taken < job.outlier_mark && waited < max_cycles) begin
+        @(posedge clk);
+        waited++;
+      end
+      if (outlier_taken < job.outlier_mark)
+        fail($sformatf("%0d outlier beats of the list still not taken %0d cycles after the job's last result beat",
+                       job.outlier_mark - outlier_taken, max_cycles));
+    endtask
+
+    // Job A offers beat 0 of its list alone until its last result beat has
+    // been transferred. Beats 1 and 2 then come while the engine is idle, or
+    // after job B's START with B's list queued behind them.
+    task held_tail_case(input bit after_next_start);
+      Job first;
+      Job second;
+      Job third;
+      logic [31:0] status;
+      case_name = after_next_start ? "A's beats 1 and 2 offered after B's START" : "A's beats 1 and 2 offered while idle";
+      first = range_job();
+      second = second_job();
+      third = third_job();
+      wait_idle(status);
+      enqueue_job(first, -1, 1'b1);
+      outlier_queue.push_back(first.outlier_beats[0]);
+      start_job(first);
+      wait_results(first);
+
+      // beats 1 and 2 are counted with B's list
+      if (after_next_start) begin
+        first.outlier_mark -= 2;
+        finish_job(first);
+        enqueue_job(second, -1, 1'b1);
+        start_job(second);
+        repeat (800)
+          @(posedge clk);
+        outlier_queue.push_back(first.outlier_beats[1]);
+        outlier_queue.push_back(first.outlier_beats[2]);
+        release_held(second, -1, 1'b1);
+        expected_errors |= 1 << ERR_OUTLIER_RANGE;
+        finish_job(second);
+      end else begin
+        outlier_queue.push_back(first.outlier_beats[1]);
+        outlier_queue.push_back(first.outlier_beats[2]);
+        wait_list_taken(first);
+        repeat (100)
+          @(posedge clk);
+        finish_job(first);
+        run_job(second);
+      end
+
+      run_job(third);
+      case_name = "";
+    endtask
+
+    // A range triple in beat 0 and 60 more beats up to TLAST, every stream at
+    // full rate, so the job ends while the rest of its list is still coming.
+    task long_tail_case();
+      Job first;
+      triple_list_t triples;
+      logic [31:0] status;
+      longint left;
+      case_name = "R=4, range triple in beat 0 and 60 more beats at full rate";
+      set_stalls(0, 0, 0, 0);
+      first = four_row_job();
+      first.outlier_beats.push_back(outlier_beat(make_triple(random_value(), 7, 4), make_triple(random_value(), 8, 2)));
+      triples = random_triples(4, 120);
+      for (int n = 0; n < 120; n += 2)
+        first.outlier_beats.push_back(outlier_beat(triples[n], triples[n + 1], n == 118));
+      compute_expected(first);
+      if (first.error_bits != (1 << ERR_OUTLIER_RANGE))
+        fail($sformatf("bench: long tail job expects ERROR 0x%03x", first.error_bits));
+
+      wait_idle(status);
+      enqueue_job(first);
+      start_job(first);
+      wait_results(first);
+      left = first.outlier_mark - outlier_taken;
+      $display("outlier_tail: %0d of 61 outlier beats not yet taken at the job's last result beat", left);
+      if (left == 0)
+        fail("bench: the whole list was taken before the job ended, so its rest was not tested");
+      wait_list_taken(first);
+      finish_job(first);
+
+      run_job(second_job());
+      run_job(third_job());
+      case_name = "";
+    endtask
+
+    task test_outlier_tail();
+      load_codebook(0, random_codebook());
+      set_stalls(0, 0, 0, 0);
+      held_tail_case(1'b0);
+      long_tail_case();
+      held_tail_case(1'b1);
+    endtask
+
     // START crossing swept against a reset
     int sweep_jobs_ran = 0;
 
@@ -2522,15 +2682,11 @@ module laiwu_gemv_tb;
   initial begin
     void'($value$plusargs("test=%s", test_name));
     void'($value$plusargs("seed=%d", seed));
+    void'($value$plusargs("rounds=%d", rounds));
     void'($value$plusargs("period_ns=%f", period_ns));
     if (period_ns < 0.1 || period_ns > 100.0)
       period_ns = 0.833;
-    data_state = data_state ^ (64'(seed) * 64'h2545F4914F6CDD1D);
-    stall_state = stall_state ^ (64'(seed) * 64'h9E3779B97F4A7C15);
-    for (int n = 0; n < test_name.len(); n++) begin
-      data_state = data_state ^ (64'(test_name[n]) << (8 * (n % 8)));
-      void'(next_random(data_state));
-    end
+    seed_generators(seed);
     bench = new;
     if (test_name.substr(0, 4) == "reset")
       reg_phase_ns = 0.9 + real'(random_range(0, 2999)) / 1000.0;
@@ -2557,7 +2713,15 @@ module laiwu_gemv_tb;
       "reset_reg": bench.test_reset_reg();
       "reset_both": bench.test_reset_both();
       "model_case": bench.test_model_case();
-      "random": bench.test_random();
+      // Sign-off takes at most twelve bench runs, so one run can go through
+      // several seeds in turn (+rounds), the seed rising by one each round.
+      "random":
+        for (int round = 0; round < rounds; round++) begin
+          if (round > 0)
+            seed_generators(seed + round);
+          bench.test_random();
+        end
+      "outlier_tail": bench.test_outlier_tail();
       default: abort_run($sformatf("unknown test %s", test_name));
     endcase
 
