@@ -1779,7 +1779,7 @@ later, and each of these differences adds margin.
 What the models leave out
 -------------------------
 
-* Size. Two lanes rather than 12 to 18, two banks rather than eight, two
+* Size. Two lanes rather than 12 to 17, two banks rather than eight, two
   indices a row rather than 16, two words a bank rather than 256, K = 3
   (jobs repeat) and R from 1 to 3. With two banks the bank preference
   rotates over two banks, not eight.
@@ -1854,8 +1854,8 @@ request, or when it sees no grant at all.
 
 ``scripts/lookup_latency.sh`` builds the testbench with the monitor and runs
 the twelve runs of sign-off, and ``make latency`` runs it in CI. Every run
-gives 4 cycles for every grant, the count of Lookup pipeline, over 174,136
-lookups granted at their first request and 113,554 granted after a loss.
+gives 4 cycles for every grant, the count of Lookup pipeline, over 164,872
+lookups granted at their first request and 112,962 granted after a loss.
 
 ``make latency-case`` shows where the check fails. It applies
 ``tests/cases/lookup_one_more_stage.patch`` and
