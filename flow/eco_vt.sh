@@ -1,7 +1,8 @@
 #!/usr/bin/env bash
 # Threshold-voltage ECO in one-corner sessions of flow/eco_vt.tcl:
 # the setup step at SS, then hold rounds (cells listed at FF, swapped
-# at SS where setup has room) in two phases, then a report at SS, FF and TT.
+# at SS where setup has room) in two phases, the setup step and hold
+# phase 0 once more, then a report at SS, FF and TT.
 # Every session runs under a time limit; a session that fails or passes it
 # fails the ECO.
 #
@@ -41,24 +42,39 @@ session() {  # step corner log [phase]
   grep -E '^(Before|After)|^  |FLW-007' "$log" || true
 }
 
-session setup slow 6_0_eco_setup
-for phase in 0 1; do
-  for round in 0 1 2 3 4 5; do
-    session hold_list fast "6_0_eco_hold_${phase}_${round}_list" "$phase"
-    endpoints=$(sed -n 's/^# endpoints //p' "$candidates")
-    if [ -z "$endpoints" ]; then
-      echo "FAIL  no endpoint count in $candidates" >&2
-      exit 1
-    fi
-    if [ "$endpoints" -eq 0 ]; then
-      break 2
-    fi
-    session hold_apply slow "6_0_eco_hold_${phase}_${round}_apply" "$phase"
-    if grep -q "FLW-0071.*, 0 slower" "$logs/6_0_eco_hold_${phase}_${round}_apply.log"; then
-      break
-    fi
+# Hold rounds of the given phases, each round a list at FF and the swaps at SS
+hold_rounds() {  # log-prefix phase...
+  local prefix=$1 phase round endpoints
+  shift
+  for phase in "$@"; do
+    for round in 0 1 2 3 4 5; do
+      session hold_list fast "${prefix}_${phase}_${round}_list" "$phase"
+      endpoints=$(sed -n 's/^# endpoints //p' "$candidates")
+      if [ -z "$endpoints" ]; then
+        echo "FAIL  no endpoint count in $candidates" >&2
+        exit 1
+      fi
+      if [ "$endpoints" -eq 0 ]; then
+        return 0
+      fi
+      session hold_apply slow "${prefix}_${phase}_${round}_apply" "$phase"
+      if grep -q "FLW-0071.*, 0 slower" "$logs/${prefix}_${phase}_${round}_apply.log"; then
+        break
+      fi
+    done
   done
-done
+}
+
+session setup slow 6_0_eco_setup
+hold_rounds 6_0_eco_hold 0 1
+
+# A launch flop slowed in phase 1 also slows its other paths, which the
+# phase's check of the worst path through it can miss by a few ps. The
+# setup step therefore runs once more (flops are not swapped there), and
+# then phase 0, which keeps 20 ps of setup room, mends what that undid.
+session setup slow 6_0_eco_setup_again
+hold_rounds 6_0_eco_hold_again 0
+
 for corner in slow fast typical; do
   session report $corner "6_0_eco_report_$corner"
 done
