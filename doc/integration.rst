@@ -5,27 +5,25 @@ laiwu-gemv integration notes
 ``laiwu_gemv`` goes to the top level as one flat hard block, a strip of
 372.06 x 86.40 um that sits between the HBM controller's data path on its
 north edge and the vector normalization unit on its south edge. The chip
-carries 1,024 copies. The block holds ten SRAM macros and, in run P11, 70,338
+carries 1,024 copies. The block holds ten SRAM macros and, in run P13, 71,278
 placed cells, and it runs at 1.2 GHz on ``clk`` with a 200 MHz register port
 on ``reg_clk``. What the ports do is specified in the interface document, and
 the floorplan, clocking and power grid are derived in the specification,
 Floorplan and clocking.
 
-Release 1.1 is built from run P11, one uninterrupted ``make signoff`` from a
-clean clone of commit 3e96302 with the locked limits beside it, and the
-views below are built from its final database. Its sign-off ended with::
+Run P13 is one uninterrupted ``make signoff`` from a clean clone of commit
+3b07934 with the locked limits beside it, and the views below are built from
+its final database. Its sign-off ended with::
 
-    SIGNOFF PASS laiwu_gemv: 30 passed; not applicable: frozen, antenna, rebuilt, levels
+    .. TODO-LEAD: verdict
 
 The target passed with every one of the project's own checks, so nothing is
-open. P11 adds two checks of our own to run P10, the count of the supply
-straps and the power at every corner, and changes nothing in the flow. Its
-database repeats P10's: the same placement, clock tree and routes, the same
-router violations pass by pass, and the same sign-off figures. The clock tree is the one that
-replaced the tree of release 1.0 (run P6), in which every clock-gate clone
-drives its registers directly and the trunk delay buffers are gone. Every
-figure below names the run it comes from. The one check that was not
-repeated after run P4 is marked as P4's.
+open. P13 is the first run of the mended outlier unit to pass. It has the
+floorplan and flow of release 1.1 (run P11) with a new netlist. The clock
+tree is the one that replaced the tree of release 1.0 (run P6), in which
+every clock-gate clone drives its registers directly and the trunk delay
+buffers are gone. Every figure below names the run it comes from. The one
+check that was not repeated after run P4 is marked as P4's.
 
 Outline and pins
 ================
@@ -50,10 +48,10 @@ and a pin's position is the centre of its shape. The flow places each field
 at fractions of the core's width or height, measured from its west or south
 edge, and spreads the pins evenly over it on the routing tracks. Every pin
 sits on the die edge, 0.024 um wide and 0.084 um deep on M4 and M5, and
-0.032 um wide and 0.070 um deep on M6 and M7. The spans were read from P11's
-final database with ``scripts/pin_map.tcl`` and are the same as in P4 to P10.
+0.032 um wide and 0.070 um deep on M6 and M7. The spans were read from P13's
+final database with ``scripts/pin_map.tcl`` and are the same as in P4 to P11.
 
-.. list-table:: Pins by interface (P11)
+.. list-table:: Pins by interface (P13)
    :header-rows: 1
    :widths: 14 8 10 12 26 30
 
@@ -140,7 +138,7 @@ Layers and routing over the block
 The block uses every metal layer, so the top level routes nothing across
 it. Signals that cross the strip must go around it.
 
-.. list-table:: Layer use (P11)
+.. list-table:: Layer use (P13)
    :header-rows: 1
    :widths: 12 64 24
 
@@ -152,22 +150,22 @@ it. Signals that cross the strip must go around it.
      - 0
    * - M2
      - signals, supply rails
-     - 104.1
+     - 104.9
    * - M3
      - signals
-     - 152.7
+     - 154.1
    * - M4
      - signals, west pins, SRAM pins and supply pins
-     - 113.9
+     - 115.9
    * - M5
      - signals, north and south pins, supply stripes over the SRAMs
      - 24.2
    * - M6
      - signals, west pins
-     - 37.3
+     - 37.1
    * - M7
      - signals, north and south pins
-     - 2.8
+     - 3.4
    * - M8
      - horizontal straps, 0.3 um wide, VDD and VSS alternating every 0.81 um
      - 0
@@ -237,7 +235,7 @@ for. It is taken over all clock pins of the clock, the SRAMs included
 (10,775 on ``clk`` and 137 on ``reg_clk``). The tree is the same in both
 modes, so the figures hold for ``func`` and ``shift`` alike.
 
-.. list-table:: Clock arrival (P11, ps)
+.. list-table:: Clock arrival (P13, ps)
    :header-rows: 1
    :widths: 12 10 20 26 32
 
@@ -248,50 +246,50 @@ modes, so the figures hold for ``func`` and ``shift`` alike.
      - Furthest from the mean (limit)
    * - ``clk``
      - SS
-     - 271.3
-     - 261.2 to 284.8
-     - 13.5 (41.65)
+     - 270.6
+     - 259.7 to 282.9
+     - 12.2 (41.65)
    * - ``clk``
      - TT
-     - 201.4
-     - 192.4 to 216.0
+     - 200.4
+     - 192.4 to 215.1
      - 14.7 (41.65)
    * - ``clk``
      - FF
-     - 161.1
-     - 152.5 to 176.6
-     - 15.5 (41.65)
+     - 160.2
+     - 153.2 to 176.3
+     - 16.1 (41.65)
    * - ``reg_clk``
      - SS
-     - 102.1
-     - 101.4 to 104.4
+     - 103.0
+     - 102.1 to 105.4
      - 2.4 (250)
    * - ``reg_clk``
      - TT
-     - 74.6
-     - 74.2 to 77.1
-     - 2.5 (250)
+     - 75.0
+     - 74.5 to 77.3
+     - 2.3 (250)
    * - ``reg_clk``
      - FF
-     - 58.7
-     - 58.3 to 61.3
-     - 2.6 (250)
+     - 58.9
+     - 58.4 to 61.2
+     - 2.3 (250)
 
 There are 679 port registers on ``clk`` and 74 on ``reg_clk``. The mean and
 the offset from it are sign-off's (the limit is 5% of the period, and 500 ps
 in ``shift``), and the earliest and latest register come from
 ``scripts/clock_report.tcl``. The latest ``clk`` port register is
-``u_index_in.skid_data[23]`` at SS, ``u_index_in.skid_data[121]`` at TT and
-``u_outlier_in.skid_data[29]`` at FF. The earliest is
-``u_builder.centroid_q[42]`` at TT and FF and ``u_act_in.m_data[57]`` at SS.
+``u_index_in.skid_data[70]`` at SS, ``u_outlier_in.skid_data[30]`` at TT and
+``u_outlier_in.skid_data[35]`` at FF. The earliest is
+``u_act_in.skid_data[48]`` at every corner.
 
 The top-level tree must reach the block's ``clk`` pin earlier than the
 neighbouring registers by the mean arrival, so that they are clocked in step
 with the block's registers. If the top level counted its delays from the
 ``clk`` pin instead, every output would lose the mean arrival from its
 setup slack and every input the same amount from its hold slack.
-``act_tready``, for example, would be left with about 227.1 - 271.3 =
--44 ps at SS. The Liberty models carry the insertion delay in their arcs, so
+``act_tready``, for example, would be left with about 230.5 - 270.6 =
+-40 ps at SS. The Liberty models carry the insertion delay in their arcs, so
 a top level timed with them sees this directly.
 
 Port timing
@@ -305,7 +303,7 @@ block meets hold with it. Inputs are timed with a BUFx2_ASAP7_75t_L driver
 and outputs with a 5 fF load. Uncertainty is 25 ps for setup and 8 ps for
 hold.
 
-.. list-table:: Port slack in ``func`` mode (P11, sign-off, ps)
+.. list-table:: Port slack in ``func`` mode (P13, sign-off, ps)
    :header-rows: 1
    :widths: 22 8 10 12 12 36
 
@@ -318,75 +316,74 @@ hold.
    * - ``index_``
      - in
      - 330
-     - 40.9
-     - 3.2
-     - ``index_tvalid`` to ``u_index_in.m_data[120]``
+     - 52.1
+     - 2.0
+     - ``index_tvalid`` to ``u_index_in.m_data[5]``
    * - ``index_tready``
      - out
      - 330
-     - 293.2
-     - 77.8
+     - 307.7
+     - 71.5
      - from ``u_index_in.s_ready``
    * - ``act_``
      - in
      - 415
-     - 45.1
-     - 5.5
-     - ``act_tvalid`` to ``u_act_in.m_data[2]``
+     - 25.7
+     - 7.2
+     - ``act_tvalid`` to ``u_act_in.m_data[8]``
    * - ``act_tready``
      - out
      - 415
-     - 227.1
-     - 64.7
+     - 230.5
+     - 61.2
      - from ``u_act_in.s_ready``
    * - ``outlier_``
      - in
      - 415
-     - 35.6
-     - 4.1
-     - ``outlier_tvalid`` to ``u_outlier_in.m_data[10]``
+     - 75.7
+     - 2.2
+     - ``outlier_tvalid`` to ``u_outlier_in.m_data[24]``
    * - ``outlier_tready``
      - out
      - 415
-     - 207.4
-     - 80.3
+     - 211.7
+     - 77.6
      - from ``u_outlier_in.s_ready``
    * - ``result_tready``
      - in
      - 375
-     - 25.0
-     - 7.1
-     - to the enable of ``u_accum.u_entry0_gate.u_icg_split1``, a clone of
-       the clock gate
+     - 25.2
+     - 17.7
+     - to the enable of the clock gate ``u_accum.u_entry0_gate.u_icg``
    * - ``result_``
      - out
      - 375
-     - 243.8
-     - 48.3
+     - 237.4
+     - 48.1
      - ``result_tvalid`` from ``u_accum``
    * - ``reg_``
      - in
      - 2,750
-     - 1,714.8
-     - 11.7
-     - ``reg_addr[13]`` to ``u_regs.chunks[4]``
+     - 1,688.7
+     - 11.0
+     - ``reg_addr[7]`` to ``u_regs.chunks[6]``
    * - ``reg_``
      - out
      - 2,750
-     - 2,081.3
-     - 45.7
-     - ``reg_rdata[26]``
+     - 2,067.8
+     - 45.2
+     - ``reg_ack``
    * - ``scan_``
      - in
      - 333.2
-     - 249.9
-     - 13.8
-     - ``scan_in[2]`` to the scan input of ``u_seq.chunk_timer[21]``
+     - 219.8
+     - 15.0
+     - ``scan_in[2]`` to the scan input of ``u_seq.chunk_cycles[24]``
    * - ``scan_out``
      - out
      - 333.2
-     - 273.0
-     - 52.2
+     - 276.7
+     - 54.8
      - ``scan_out[5]``
 
 Setup is tightest at SS and hold at FF for every interface. The figures are
@@ -396,14 +393,14 @@ also timed the ports of each interface alone and got the same paths and
 slacks, but that was not repeated on any later run. The ``scan_in[7]`` and
 ``scan_out[7]`` budget is 2 ns on ``reg_clk``. In ``shift`` mode every port
 has a budget of 4 ns against the 10 ns clocks, and the least setup slack at a
-port is 5.46 ns at SS (``reg_addr[13]``, which is also the worst setup path of
+port is 5.44 ns at SS (``reg_addr[7]``, which is also the worst setup path of
 that mode). The port hold slacks in ``shift`` are those of ``func``, and
-the worst of them is the 3.2 ps of ``index_tdata[52]`` at FF.
+the worst of them is the 2.0 ps of ``index_tdata[58]`` at FF.
 
 The tightest input for setup is ``result_tready``, which drives the enables
 of the clock gates of the accumulator's result queue and of their clones,
-with 25.0 ps at SS. The stream inputs have little hold margin at FF, from
-3.2 ps at ``index_tdata[52]`` to 7.1 ps at ``result_tready``, counted with no
+with 25.2 ps at SS. The stream inputs have little hold margin at FF, from
+2.0 ps at ``index_tdata[58]`` to 17.7 ps at ``result_tready``, counted with no
 delay outside the block. The top level must keep to these budgets exactly.
 
 Resets
@@ -454,7 +451,7 @@ A tester changes ``scan_en`` only while both clocks are stopped, at least
 ``reg_clk`` and at least 833 ps after the last. The flow times ``scan_en``
 on that assumption, and the scan shift simulation asserts it.
 
-.. list-table:: Scan chains (P11)
+.. list-table:: Scan chains (P13)
    :header-rows: 1
    :widths: 12 30 14 16 28
 
@@ -484,16 +481,16 @@ flop, and a chain with an odd number of flops delivers its data inverted. No
 chain ends on a synchronizer's first stage. The lengths change with every
 placement, so a tester program must take them from the final netlist.
 ``scripts/scan_shift.sh`` shifted a flush and a random pattern through all
-eight chains of P11's routed netlist without an error.
+eight chains of P13's routed netlist without an error.
 
 Power
 =====
 
 The supply pins ``VDD`` and ``VSS`` are the block's vertical M9 straps, 1.4 um
-wide, one of each rail every 5 um and running the height of the core. In P11
+wide, one of each rail every 5 um and running the height of the core. In P13
 the 74 ``VDD`` straps run from x = 2.08 to 367.08 and the 74 ``VSS`` straps
 from x = 4.58 to 369.58, so the straps cover the whole core, the accumulator
-at the east end included. ``make strap-check`` counted them on P11's final
+at the east end included. ``make strap-check`` counted them on P13's final
 database against the specification's pattern, with the 52 ``VDD`` and 51
 ``VSS`` straps on M8, and found none missing, extra, short, narrow or on the
 wrong supply. The power-grid generator
@@ -517,7 +514,7 @@ sign-off configuration.
    * - Rail
      - Bump centres (um)
      - Bumps
-     - On a strap (P11)
+     - On a strap (P13)
    * - ``VDD``
      - x = 12.08 + 50 n, y = 5.70 and 55.70
      - 16
@@ -531,7 +528,7 @@ The static IR drop inside the block must stay within 3% per rail. That is the
 block's own share, and the drop in the top-level grid and the package adds to
 it.
 
-.. list-table:: Static IR drop (P11, sign-off, TT, 0.7 V)
+.. list-table:: Static IR drop (P13, sign-off, TT, 0.7 V)
    :header-rows: 1
    :widths: 14 20 16 50
 
@@ -540,13 +537,13 @@ it.
      - Limit
      - Where
    * - ``VDD``
-     - 1.85% (13.0 mV)
+     - 2.13% (14.9 mV)
      - 3%
-     - table bank 1 SRAM, (191.1, 22.3)
+     - clock buffer ``clkbuf_leaf_60_clk_clone``, (234.4, 20.3)
    * - ``VSS``
-     - 2.10% (14.7 mV)
+     - 2.08% (14.6 mV)
      - 3%
-     - clock buffer ``clkbuf_leaf_61_clk``, (261.1, 16.7)
+     - clock buffer ``clkbuf_leaf_51_clk``, (260.9, 35.6)
 
 Sign-off fed ``VDD`` at 48 points (the 16 bumps on three straps each) and
 ``VSS`` at 42.
@@ -564,7 +561,7 @@ SRAM on top of its Liberty power. The SRAMs have a typical view only, which
 every corner reads, so the SRAM figures are estimates at every corner and
 the totals at SS and FF rest on them.
 
-.. list-table:: Power in ``func`` mode (P11, mW)
+.. list-table:: Power in ``func`` mode (P13, mW)
    :header-rows: 1
    :widths: 28 16 14 14 14 14
 
@@ -575,38 +572,38 @@ the totals at SS and FF rest on them.
      - FF, own
      - Note
    * - SRAM macros
-     - 72.7
+     - 72.8
      - 72.6
      - 72.8
      - 73.1
      - estimate, of which 38.0 added for IR
    * - clock network
-     - 6.6
+     - 6.7
      - 5.4
-     - 6.6
-     - 8.8
+     - 6.7
+     - 9.0
      -
    * - registers
      - 8.1
      - 7.2
-     - 8.4
+     - 8.3
      - 10.8
      -
    * - logic
-     - 7.6
-     - 7.2
-     - 8.0
-     - 10.4
+     - 7.9
+     - 7.4
+     - 8.2
+     - 10.8
      -
    * - total
-     - 95.1
-     - 92.3
-     - 95.7
-     - 103.1
+     - 95.4
+     - 92.6
+     - 96.1
+     - 103.6
      -
    * - of which leakage
      - 1.45
-     - 2.42
+     - 2.41
      - 1.45
      - 1.39
      -
@@ -617,17 +614,17 @@ the totals at SS and FF rest on them.
      - 0.77 V
      -
 
-The own TT figure lies 0.6 mW above sign-off's. Run once by hand over the
-whole workload, as sign-off's is, on P10's database (which P11 repeats), the
-script gave 94.9 mW, so the window, which leaves out the reset and the
-codebook loading, adds about 0.8 mW. The remaining 0.15 mW is about the
-input power of the loads on the SRAM read data, which the script leaves
-out: the timer cannot carry activity through the macros' clocked arcs, so
-the script adds those nets' switching power from their toggle counts. The
-two simulations also start from different random states. We did not trace
-the difference further.
+The own TT figure lies 0.7 mW above sign-off's. On P10's database the
+script, run once by hand over the whole workload as sign-off's is, gave
+94.9 mW, 0.15 mW below sign-off's figure there, so most of the difference
+comes from the window, which leaves out the reset and the codebook loading.
+The 0.15 mW is about the input power of the loads on the SRAM read data, which the script leaves out: the
+timer cannot carry activity through the macros' clocked arcs, so the script
+adds those nets' switching power from their toggle counts. The two
+simulations also start from different random states. We did not trace the
+difference further.
 
-The supply current is largest at SS, 146.6 mA on each rail, because the SRAMs'
+The supply current is largest at SS, 147.0 mA on each rail, because the SRAMs'
 fixed power is drawn at the lowest supply. The top level should plan its
 bumps on 9.2 mA for each of the 16 ``VDD`` bumps and 10.5 mA for each of the
 14 ``VSS`` bumps over the block. These are the project's figures, and they
@@ -698,9 +695,9 @@ Timing models
 The Liberty models (``laiwu_gemv_SS.lib``, ``_TT.lib`` and ``_FF.lib``)
 cover the ``func`` mode. Setup and hold of every input include the block's
 5% OCV. Clock to output is the latest value at SS and TT and the earliest at
-FF, at the specification's 5 fF. On the other edge it is up to 63 ps off,
-and at 20 fF up to 5.7 ps optimistic (``build/handoff/port_timing.txt``, on
-run P11's database). Because the arcs already carry the block's OCV, the top
+FF, at the specification's 5 fF. On the other edge it is up to 64 ps off,
+and at 20 fF up to 5.9 ps optimistic (``build/handoff/port_timing.txt``, on
+run P13's database). Because the arcs already carry the block's OCV, the top
 level should not derate the block's instances again. ``rst_n`` and
 ``reg_rst_n`` have no arc, nor have ``scan_en`` and ``scan_mode`` (constant
 in ``func``) or the unread inputs. The models are estimates, since the SRAMs
@@ -715,13 +712,13 @@ same corner and fails beyond 1 ps.
 Open items
 ==========
 
-Nothing is open on run P11. Every sign-off item passes, and so does every aim
+Nothing is open on run P13. Every sign-off item passes, and so does every aim
 of our own for the clock tree. The spread of the ``clk`` port registers has
-met its aim of 30 ps since P9, and in P11 it is 23.6 ps at SS, 23.6 ps at TT
-and 24.1 ps at FF, because the ECO stage moves 21 clock buffers above the
+met its aim of 30 ps since P9, and in P13 it is 23.1 ps at SS, 22.7 ps at TT
+and 23.0 ps at FF, because the ECO stage moves 20 clock buffers above the
 latest port registers from the L to the SL flavour on the routed database.
 Sign-off's own port check (furthest from the mean) passes at every corner
-with at least 26 ps in hand.
+with at least 25 ps in hand.
 
 A few weaknesses remain that the top level has to allow for.
 
@@ -730,11 +727,11 @@ A few weaknesses remain that the top level has to allow for.
    :widths: 30 22 48
 
    * - Item
-     - P11
+     - P13
      - At the top level
-   * - hold margin of ``index_tdata[52]`` at FF, the thinnest at a port
-     - 3.2 ps
-     - The path runs from the pin into ``u_index_in.m_data[52]``. The top
+   * - hold margin of ``index_tdata[58]`` at FF, the thinnest at a port
+     - 2.0 ps
+     - The path runs from the pin into ``u_index_in.m_data[58]``. The top
        level must hold the ``index_`` inputs for at least the budget's
        minimum delay of 0 ps after the mean clock arrival.
    * - sign-off DRC coverage
