@@ -82,7 +82,7 @@ parasitics, SS for setup), on the ECO's routed database.
        job) and ``+test=reset_reg``, both reading the counters and STATUS
        after a reset of one side alone. Later also on the netlists.
      - Run and passing on the RTL and on the synthesized and routed
-       netlists (run P11). Fault ``dr4_gate_reset``.
+       netlists (run P13). Fault ``dr4_gate_reset``.
    * - DR-5
      - A codebook load into the slot in use arrives between activation
        vectors. Writing it mixes old and new centroids in later rebuilds,
@@ -190,7 +190,7 @@ parasitics, SS for setup), on the ECO's routed database.
        netlist. The reset runs check the release order but cannot show
        metastability.
      - Structure in place. Sign-off's crossings check passed on the routed
-       block (run P11).
+       block (run P13).
    * - R2-3
      - Status disagrees with the engine after a reset of one side. After
        ``reg_rst_n`` alone the register side reads idle while the core runs,

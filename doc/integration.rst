@@ -15,7 +15,7 @@ Run P13 is one uninterrupted ``make signoff`` from a clean clone of commit
 3b07934 with the locked limits beside it, and the views below are built from
 its final database. Its sign-off ended with::
 
-    .. TODO-LEAD: verdict
+    SIGNOFF PASS laiwu_gemv: 30 passed; not applicable: frozen, antenna, rebuilt, levels
 
 The target passed with every one of the project's own checks, so nothing is
 open. P13 is the first run of the mended outlier unit to pass. It has the

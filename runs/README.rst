@@ -168,3 +168,27 @@ own file.
      - 10,048.4
      - +3.0 (into bank 7)
      - peak 81.2% on M4 above banks 3 and 4
+   * - `P12 <P12_full.rst>`_
+     - fd62329, one ``make signoff`` from a clean clone (mended outlier unit, new layout)
+     - routed, ECO, GDS, whole sign-off run and hand-off views: SIGNOFF FAIL on one setup path after the ECO's hold phase 1; every project check passing
+     - -4.6 (after the ECO, ``u_xbar.r1_word[24]``)
+     - -0.005
+     - +0.6
+     - 0
+     - 0 router violations; sign-off DRC and LVS pass
+     - 71,278 standard cells
+     - 10,150.0
+     - -4.6 (``u_xbar.r1_word[24]``)
+     - peak 83.2% on M4 at x = 211 to 216 um
+   * - `P13 <P13_full.rst>`_
+     - 3b07934, one ``make signoff`` from a clean clone (ECO runs its setup step and hold phase 0 once more)
+     - routed, ECO, GDS, whole sign-off run and hand-off views: SIGNOFF PASS, every project check passing
+     - +4.0 (after the ECO)
+     - 0
+     - +0.6
+     - 0
+     - 0 router violations; sign-off DRC and LVS pass
+     - 71,278 standard cells
+     - 10,150.0
+     - +4.0 (``u_xbar.entry_valid[0]`` to ``grant_count[2]``)
+     - peak 83.2% on M4 at x = 211 to 216 um
